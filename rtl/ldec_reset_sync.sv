@@ -1,0 +1,27 @@
+// ============================================================================
+// ldec_reset_sync.sv : asynchronous-assert reset synchronizer
+// ============================================================================
+
+module ldec_reset_sync (
+    input  logic clk,
+    input  logic async_rst_n,
+    output logic sync_rst_n
+);
+
+    logic stage1;
+    logic stage2;
+
+    // Asserted at once by the pin, released after two edges of clk
+    always_ff @(posedge clk or negedge async_rst_n) begin
+        if (!async_rst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    assign sync_rst_n = stage2;
+
+endmodule
