@@ -103,16 +103,16 @@ leaves out read 0. No register has a side effect on read.
 
 The register map is given below.
 
-==========================  ======  ======  ========  ==========================
-Address                     Name    Domain  Access    Reset
-==========================  ======  ======  ========  ==========================
-0x0000                      ID      cfg     RO        constant
-0x0004                      BRIDGE  cfg     RO        see below
-0x0100                      CONTROL core    RW        0
-0x0104                      STATUS  core    RO        0
-0x0200 + 4i (i = 0 to 63)   SCALE   core    RW        none (kept over core reset)
-0x0300 + 4(3s+t)            HEADRQ  core    RW        none (kept over core reset)
-==========================  ======  ======  ========  ==========================
+==========================  =======  ======  ======  ==========================
+Address                     Name     Domain  Access  Reset
+==========================  =======  ======  ======  ==========================
+0x0000                      ID       cfg     RO      constant
+0x0004                      BRIDGE   cfg     RO      see below
+0x0100                      CONTROL  core    RW      0
+0x0104                      STATUS   core    RO      0
+0x0200 + 4i (i = 0 to 63)   SCALE    core    RW      none (kept over core reset)
+0x0300 + 4(3s+t)            HEADRQ   core    RW      none (kept over core reset)
+==========================  =======  ======  ======  ==========================
 
 Address decoding uses bits 15:2. The identification and bridge status
 registers answer in the ``cfg_clk`` domain at once, also while the core is

@@ -27,13 +27,13 @@ zeros, so every tile decodes on its own.
 
 The design has three levels. The table below gives their planned sizes.
 
-==================  =========================  ===========  ==============================
-Level               Instances                  Own cells    SRAMs inside
-==================  =========================  ===========  ==============================
-``ldec_lane``       ``u_lane0`` to ``u_lane3``  24,000       2 x ``fakeram_256x64``
-``ldec_recon``      ``u_recon``                19,000       none
-``ldec_top``        1                          11,000       12 x ``fakeram_256x128``
-==================  =========================  ===========  ==============================
+==================  ============================  ===========  ==============================
+Level               Instances                     Own cells    SRAMs inside
+==================  ============================  ===========  ==============================
+``ldec_lane``       ``u_lane0`` to ``u_lane3``    24,000       2 x ``fakeram_256x64``
+``ldec_recon``      ``u_recon``                   19,000       none
+``ldec_top``        1                             11,000       12 x ``fakeram_256x128``
+==================  ============================  ===========  ==============================
 
 The lanes are one hardened block placed four times with no parameter
 override. A lane does not know its index.
@@ -220,15 +220,15 @@ of its channel-row and written into the slice buffer. The fakeram has no
 write mask, so every symbol beat writes the whole 128-bit word. The pipeline
 does not stall once a symbol is accepted.
 
-===  =====================================  ============================
-Edge Register                               Unit
-===  =====================================  ============================
-1    east input register                    reconstruction unit
-2    sum and clamp register                 reconstruction unit
-3    output register                        reconstruction unit
-4    merge register                         top
-5    slice-buffer SRAM write                top
-===  =====================================  ============================
+====  =====================================  ============================
+Edge  Register                               Unit
+====  =====================================  ============================
+1     east input register                    reconstruction unit
+2     sum and clamp register                 reconstruction unit
+3     output register                        reconstruction unit
+4     merge register                         top
+5     slice-buffer SRAM write                top
+====  =====================================  ============================
 
 The symbol-to-write latency counts the rising edges from the one that
 accepts a symbol beat at the east pins to the one that writes the beat's
@@ -315,14 +315,13 @@ sent again for every row.
 Words of lane ``l`` in convolution block ``j`` (``G = Cin/8`` groups,
 ``9G + 2`` words, 74 to 182):
 
-==================  ==========================================================
+==================  ===============================================================
 Word                Content
-==================  ==========================================================
+==================  ===============================================================
 0                   bias ``B[16l+j]`` in bits 23:0
 1                   ``Mc[16l+j]`` in bits 15:0, ``Sc[16l+j]`` in bits 20:16
-``2 + 9g + 3dy      byte ``k`` (bits ``8k+7:8k``) is
-+ dx``              ``W[16l+j][8g+k][dy][dx]``
-==================  ==========================================================
+``2+9g+3dy+dx``     byte ``k`` (bits ``8k+7:8k``) is ``W[16l+j][8g+k][dy][dx]``
+==================  ===============================================================
 
 Words of lane ``l`` in the head block (216 words):
 
