@@ -68,8 +68,8 @@ scale index                6         0 to 63
 For an accumulator ``x`` (24-bit), a multiplier ``M`` and a shift ``S``:
 
 ``rq(x, M, S) = (x * M + R) >>> S``, with ``R = 2^(S-1)`` for ``S > 0`` and
-``R = 0`` for ``S = 0``. The product is exact (40 bits), and the shift is
-arithmetic (floor).
+``R = 0`` for ``S = 0``. The product (40 bits) and the sum with ``R`` (41
+bits) are exact, and the shift is arithmetic (floor).
 
 A hidden activation is ``min(max(rq(acc, M, S), 0), 127)``. A head output is
 ``sat16(rq(wrap24(sum of four lane partial sums), M, S))``.
@@ -298,8 +298,8 @@ to 15, which is 64 beats a row and 4,096 a tile. Element ``e`` of an index
 beat is in bits ``6e+5:6e``, and of a symbol beat in bits ``8e+7:8e``.
 
 A latents beat carries channels ``2p`` (bits 127:0) and ``2p+1`` (bits
-255:128) of one row of one slice, in the order slice, row, channel pair, 1,024
-beats a tile.
+255:128) of one row of one slice, with position 0 in the lowest byte of each
+half, in the order slice, row, channel pair, 1,024 beats a tile.
 
 4.4 Weight stream
 -----------------
