@@ -142,6 +142,10 @@ saturated to -131072..131071. With the symbol ``q``:
 
 Saturating ``m`` never changes a latent, because any ``|m| >= 2^17`` already
 drives the result to a clamp limit for every symbol.
+The reconstruction unit keeps ``(m + 128) >>> 8`` saturated to 9 bits
+(-256 to 255) in its pending FIFO, and adds the symbol to that. Every value
+lost to this saturation clamps the latent for any symbol, so the latents are
+the same.
 
 3. Operation
 ============

@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeram_256x64.v : behavioural 256x64 weight SRAM model
+// ============================================================================
+
+module fakeram_256x64 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [63:0] rd_out;
+    input      [7:0]  addr_in;
+    input             we_in;
+    input      [63:0] wd_in;
+    input             clk;
+    input             ce_in;
+
+    reg [63:0] mem [0:255];
+
+    // Read before write; the output is unknown after a cycle without enable
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= 64'bx;
+        end
+    end
+
+endmodule
