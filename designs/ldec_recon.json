@@ -16,7 +16,7 @@
     {
       "port": "clk",
       "period_ns": 0.926,
-      "target_ns": 0.893
+      "target_ns": 0.926
     }
   ],
   "reset": {

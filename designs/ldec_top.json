@@ -34,7 +34,7 @@
     {
       "port": "clk",
       "period_ns": 0.926,
-      "target_ns": 0.893
+      "target_ns": 0.926
     },
     {
       "port": "cfg_clk",

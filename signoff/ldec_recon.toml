@@ -1,0 +1,98 @@
+# ============================================================================
+# ldec_recon.toml : reconstruction unit sign-off configuration
+# ============================================================================
+
+include = "signoff/ldec_recon.limits.toml"
+design  = "designs/ldec_recon.json"
+
+[files]
+synth = "build/ldec_recon/synth.v"
+odb   = "build/ldec_recon/final.odb"
+gds   = "build/ldec_recon/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ldec_recon_func.sdc"]
+vars = { clk_period = "926" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ldec_recon_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets (doc/constraints.rst, section 5)
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["ent_*"]
+modes      = ["func"]
+input_pct  = [0, 65]                  # the top's 65%, plus 20 ps in the SDC
+output_pct = [0, 65]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["rc_valid", "rc_mean", "rc_scale", "rc_lrp", "lat_space"]
+modes      = ["func"]
+input_pct  = [0, 40]                  # from the gather unit and latents-out stage
+driver     = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["rec_*"]
+modes      = ["func"]
+output_pct = [0, 50]                  # to the symbol writer
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["tbl_we", "tbl_addr", "tbl_wdata", "rc_credit"]
+modes      = ["func"]
+input_pct  = [0, 65]                  # from and to the west side of the top
+output_pct = [0, 65]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["tbl_rdata"]
+modes      = ["func"]
+output_pct = [0, 55]                  # after the table multiplexer
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["rst_n"]
+modes      = ["func"]
+input_pct  = [0, 20]                  # gates the entropy outputs inside the unit
+driver     = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+modes      = ["func"]
+input_pct  = [0, 10]                  # idle in functional mode
+output_pct = [0, 10]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["clk"]
+driver     = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chain is stitched after placement; the RTL ties scan_out low"
