@@ -91,3 +91,21 @@ SR-5   serious   The order of hyperprior beats and the half       Beat ``16p + r
                  that holds the lower channel were open.          127:0) and ``2p+1`` of row ``r`` (design         specification's order, against the model.
                                                                   specification, section 4.2).
 =====  ========  ===============================================  ===============================================  ===============================================  ==============
+
+4. Findings during implementation
+=================================
+
+The findings below came from building the design and changed the plan.
+
+=====  ========  ===============================================  ===============================================  ===============================================  ==============
+ID     Severity  Failing case                                     Fix                                              Test or run                                      Result
+=====  ========  ===============================================  ===============================================  ===============================================  ==============
+IR-1   serious   Slice 3 is written into ``S6`` and ``S7`` but    Latents leave from the slice buffer: each        Bench: every latents beat against the model;     open
+                 never read, since no slice follows it. The two   channel pair is read back from ``S(2s)`` and     synthesis keeps all 12 top SRAMs; the mutant
+                 SRAMs serve no function, and synthesis removes   ``S(2s+1)`` into the latents-out FIFO            run on the RTL as Yosys reads it.
+                 them.                                            (design specification, section 3.6).
+IR-2   serious   The ``valid`` and ``ready`` outputs were gated   A reset register with asynchronous clear at      Placed timing of the entropy, north and south    open
+                 by one synchronized reset at the west edge;      each edge gates its outputs and feeds the        ports; bench reset assertions.
+                 its release path crosses the die into the        reconstruction unit's reset.
+                 65% output budget of the east ports.
+=====  ========  ===============================================  ===============================================  ===============================================  ==============

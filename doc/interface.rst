@@ -155,8 +155,9 @@ SCALE or HEADRQ written while ``busy`` is 1    The write completes. Each
                                                ``busy`` is 0.
 SCALE or HEADRQ read while decoding            Returns the stored value; the
                                                decode is not disturbed.
-Slice-buffer write and broadcast read of one   The write goes first; the read
-SRAM in one cycle                              waits. Only timing changes.
+Slice-buffer write, latents read and           The write goes first, then the
+broadcast read of one SRAM in one cycle        latents read; the broadcast read
+                                               waits. Only timing changes.
 Hyperprior beat while the buffer holds an      Not accepted (``hyp_ready`` 0)
 unstarted tile or a tile still being read      until the tile's last
                                                convolution block has read it.

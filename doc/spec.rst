@@ -244,18 +244,26 @@ beats arrive in the order of section 4.3, so row ``r`` of slice ``s`` is
 complete when ``64*(16*s + r + 1)`` beats of the tile are written. A window
 that reads slice ``s'`` at row ``r`` waits until that row is complete.
 
-A slice-buffer write has priority over a broadcast read of the same SRAM. A
-read that loses is held until it wins, and the lanes stall until the window
-is complete.
+A slice-buffer write or latents read has priority over a broadcast read of
+the same SRAM. A broadcast read that loses is held until it wins, and the
+lanes stall until the window is complete.
 
 3.6 Latents out and symbol flow control
 ---------------------------------------
 
-Reconstructed channel-rows leave on the south port as 256-bit beats of two
-channel-rows, through a latents-out FIFO of 4 beats. ``ent_sym_ready`` is
-registered, and is high only while an index beat is outstanding and at least
-2 FIFO beats are free. Up to 6 symbol beats can still be in flight when it
-falls, and the 2 free beats (8 symbol beats) take them.
+Latents leave from the slice buffer. Once both channel-rows of a channel
+pair of one row are written, the pair is read back from ``S(2s)`` and
+``S(2s+1)`` at address ``p*16 + r``, each SRAM in a cycle in which it is not
+written, and the two halves form one 256-bit latents beat. Every latent of
+every slice, slice 3 included, thus passes through the buffer once on its way
+out. A slice-buffer SRAM serves, in order of priority, a symbol write, a
+latents read and a broadcast read.
+
+Latents beats leave through a latents-out FIFO of 4 beats. ``ent_sym_ready``
+is registered, and is high only while an index beat is outstanding and at
+least 2 FIFO beats are free, counting the beats of pairs still being written
+or read back. Up to 6 symbol beats can still be in flight when it falls, and
+the 2 free beats (8 symbol beats) take them.
 
 3.7 Hyperprior buffer
 ---------------------

@@ -1,0 +1,367 @@
+// ============================================================================
+// ldec_lane_mac.sv : operand select, multipliers and accumulators
+// ============================================================================
+
+module ldec_lane_mac #(
+    parameter int LANE_CIN = 8
+) (
+    input  logic                                clk,
+    input  logic                                rst_n,
+    input  logic                                step_valid,
+    input  logic                                step_head,
+    input  logic [1:0]                          step_quad,
+    input  logic [1:0]                          step_dx,
+    input  logic                                step_half,
+    input  logic                                step_window,
+    input  logic                                step_first,
+    input  logic                                step_last,
+    input  logic [3:0]                          step_channel,
+    input  logic [1:0][LANE_CIN-1:0][15:0][7:0] window,
+    input  logic [15:0][15:0][6:0]              hidden,
+    input  logic [63:0]                         conv_weight,
+    input  logic [23:0]                         conv_bias,
+    input  logic [1:0][63:0]                    head_word,
+    input  logic [23:0]                         head_bias,
+    output logic                                head_start,
+    output logic                                requant_load,
+    output logic [3:0]                          requant_channel,
+    output logic                                requant_start,
+    output logic [15:0][23:0]                   sums,
+    output logic                                psum_valid,
+    output logic [95:0]                         psum_data
+);
+
+    // Head steps per quad, and the operand sources: 24 window taps
+    // (window, quad, column), then one hidden tap per head step and quad.
+    localparam int HEAD_STEPS = (16 + LANE_CIN - 1) / LANE_CIN;
+    localparam int SOURCES    = 24 + 4 * HEAD_STEPS;
+    localparam int LOW_TERMS  = (LANE_CIN + 1) / 2;
+
+    // ------------------------------------------------------------------------
+    // Stage 2: command decode
+    // ------------------------------------------------------------------------
+
+    logic       valid_2;
+    logic       head_2;
+    logic [1:0] quad_2;
+    logic [1:0] dx_2;
+    logic       window_2;
+    logic       first_2;
+    logic       last_2;
+    logic [3:0] channel_2;
+    logic [1:0] head_step_2;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_2 <= 1'b0;
+        end else begin
+            valid_2 <= step_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        head_2    <= step_head;
+        quad_2    <= step_quad;
+        dx_2      <= step_dx;
+        window_2  <= step_window;
+        first_2   <= step_first;
+        last_2    <= step_last;
+        channel_2 <= step_channel;
+    end
+
+    // Head step within the quad
+    if (HEAD_STEPS == 2) begin : g_half_step
+        always_ff @(posedge clk) begin
+            head_step_2 <= {1'b0, step_half};
+        end
+    end else begin : g_counted_step
+        // Narrower lanes walk three steps a quad from mac_first on
+        logic [1:0] head_count;
+        logic [1:0] head_step_1;
+
+        assign head_step_1 = step_first ? 2'd0 : head_count;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                head_count <= 2'd0;
+            end else if (step_valid && step_head) begin
+                head_count <= head_step_1 + 2'd1;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            head_step_2 <= head_step_1;
+        end
+    end
+
+    assign head_start = valid_2 & head_2 & first_2 & (quad_2 == 2'd0);
+
+    // ------------------------------------------------------------------------
+    // Stage 3: one-hot operand selects
+    // ------------------------------------------------------------------------
+
+    logic [SOURCES-1:0]      source_2;
+    logic [HEAD_STEPS:0]     weight_source_2;
+    logic [3:0][SOURCES-1:0] source_3;
+    logic [HEAD_STEPS:0]     weight_source_3;
+    logic                    valid_3;
+    logic                    head_3;
+    logic [1:0]              quad_3;
+    logic                    first_3;
+    logic                    last_3;
+    logic [3:0]              channel_3;
+
+    always_comb begin
+        source_2        = '0;
+        weight_source_2 = '0;
+        if (valid_2 && !head_2) begin
+            source_2[12*window_2 + 3*quad_2 + dx_2] = 1'b1;
+            weight_source_2[0]                       = 1'b1;
+        end
+        if (valid_2 && head_2) begin
+            source_2[24 + 4*head_step_2 + quad_2] = 1'b1;
+            weight_source_2[1 + head_step_2]       = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_3 <= 1'b0;
+        end else begin
+            valid_3 <= valid_2;
+        end
+    end
+
+    // One copy of the select for each position to split its fan-out
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            source_3[p] <= source_2;
+        end
+        weight_source_3 <= weight_source_2;
+        head_3          <= head_2;
+        quad_3          <= quad_2;
+        first_3         <= first_2;
+        last_3          <= last_2;
+        channel_3       <= channel_2;
+    end
+
+    // Requantization word and channel are taken before the next block's reads land
+    assign requant_load    = valid_3 & ~head_3 & last_3 & (quad_3 == 2'd3);
+    assign requant_channel = channel_3;
+
+    // ------------------------------------------------------------------------
+    // Stage 4: operand registers
+    // ------------------------------------------------------------------------
+
+    logic [3:0][LANE_CIN-1:0][7:0] operand_3;
+    logic [LANE_CIN-1:0][7:0]      weight_3;
+    logic [3:0][LANE_CIN-1:0][7:0] operand_4;
+    logic [LANE_CIN-1:0][7:0]      weight_4;
+    logic [23:0]                   bias_4;
+    logic                          valid_4;
+    logic                          first_4;
+    logic                          last_4;
+    logic                          head_4;
+    logic [1:0]                    quad_4;
+
+    // Window tap at position 4q+p+dx-1, zero beyond the tile edge
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            for (int k = 0; k < LANE_CIN; k++) begin
+                operand_3[p][k] = 8'd0;
+                for (int w = 0; w < 2; w++) begin
+                    for (int q = 0; q < 4; q++) begin
+                        for (int dx = 0; dx < 3; dx++) begin
+                            if (4*q + p + dx >= 1 && 4*q + p + dx <= 16) begin
+                                operand_3[p][k] = operand_3[p][k] | ({8{source_3[p][12*w + 3*q + dx]}} & window[w][k][4*q + p + dx - 1]);
+                            end
+                        end
+                    end
+                end
+                for (int j = 0; j < HEAD_STEPS; j++) begin
+                    for (int q = 0; q < 4; q++) begin
+                        if (LANE_CIN*j + k < 16) begin
+                            operand_3[p][k] = operand_3[p][k] | ({8{source_3[p][24 + 4*j + q]}} & {1'b0, hidden[LANE_CIN*j + k][4*q + p]});
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // Head step j uses hidden channel LANE_CIN*j+k on multiplier column k
+    always_comb begin
+        for (int k = 0; k < LANE_CIN; k++) begin
+            weight_3[k] = {8{weight_source_3[0]}} & conv_weight[8*k +: 8];
+            for (int j = 0; j < HEAD_STEPS; j++) begin
+                if (LANE_CIN*j + k < 16) begin
+                    weight_3[k] = weight_3[k] | ({8{weight_source_3[1 + j]}} & head_word[(LANE_CIN*j + k) / 8][8*((LANE_CIN*j + k) % 8) +: 8]);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_4 <= 1'b0;
+        end else begin
+            valid_4 <= valid_3;
+        end
+    end
+
+    // The bias travels with the step, because the next output's bias can
+    // become current before quad 3 of this output accumulates.
+    always_ff @(posedge clk) begin
+        operand_4 <= operand_3;
+        weight_4  <= weight_3;
+        bias_4    <= head_3 ? head_bias : conv_bias;
+        first_4   <= first_3;
+        last_4    <= last_3;
+        head_4    <= head_3;
+        quad_4    <= quad_3;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 5: product registers
+    // ------------------------------------------------------------------------
+
+    logic [3:0][LANE_CIN-1:0][15:0] product_5;
+    logic [23:0]                    bias_5;
+    logic                           valid_5;
+    logic                           first_5;
+    logic                           last_5;
+    logic                           head_5;
+    logic [1:0]                     quad_5;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_5 <= 1'b0;
+        end else begin
+            valid_5 <= valid_4;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 4; p++) begin
+            for (int k = 0; k < LANE_CIN; k++) begin
+                product_5[p][k] <= 16'($signed(operand_4[p][k]) * $signed(weight_4[k]));
+            end
+        end
+        bias_5  <= bias_4;
+        first_5 <= first_4;
+        last_5  <= last_4;
+        head_5  <= head_4;
+        quad_5  <= quad_4;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: adder tree registers, two half sums per position
+    // ------------------------------------------------------------------------
+
+    logic [3:0][17:0] low_sum_5;
+    logic [3:0][17:0] high_sum_5;
+    logic [3:0][17:0] low_sum_6;
+    logic [3:0][17:0] high_sum_6;
+    logic [23:0]      bias_6;
+    logic             valid_6;
+    logic             first_6;
+    logic             last_6;
+    logic             head_6;
+    logic [1:0]       quad_6;
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            low_sum_5[p]  = 18'd0;
+            high_sum_5[p] = 18'd0;
+            for (int k = 0; k < LOW_TERMS; k++) begin
+                low_sum_5[p] = low_sum_5[p] + 18'($signed(product_5[p][k]));
+            end
+            for (int k = LOW_TERMS; k < LANE_CIN; k++) begin
+                high_sum_5[p] = high_sum_5[p] + 18'($signed(product_5[p][k]));
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_6 <= 1'b0;
+        end else begin
+            valid_6 <= valid_5;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        low_sum_6  <= low_sum_5;
+        high_sum_6 <= high_sum_5;
+        bias_6     <= bias_5;
+        first_6    <= first_5;
+        last_6     <= last_5;
+        head_6     <= head_5;
+        quad_6     <= quad_5;
+    end
+
+    // ------------------------------------------------------------------------
+    // Accumulators, wrapping modulo 2^24
+    // ------------------------------------------------------------------------
+
+    logic [3:0][3:0][23:0] accumulator;
+    logic [3:0][23:0]      base_6;
+    logic [3:0][23:0]      total_6;
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            base_6[p]  = first_6 ? bias_6 : accumulator[quad_6][p];
+            total_6[p] = base_6[p] + 24'($signed(low_sum_6[p])) + 24'($signed(high_sum_6[p]));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < 4; q++) begin
+            if (valid_6 && quad_6 == q) begin
+                accumulator[q] <= total_6;
+            end
+        end
+    end
+
+    assign sums = accumulator;
+
+    // ------------------------------------------------------------------------
+    // Stage 7: partial sums out and requantization start
+    // ------------------------------------------------------------------------
+
+    logic       valid_7;
+    logic       last_7;
+    logic       head_7;
+    logic [1:0] quad_7;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_7 <= 1'b0;
+        end else begin
+            valid_7 <= valid_6;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        last_7 <= last_6;
+        head_7 <= head_6;
+        quad_7 <= quad_6;
+    end
+
+    assign requant_start = valid_7 & ~head_7 & last_7 & (quad_7 == 2'd3);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            psum_valid <= 1'b0;
+        end else begin
+            psum_valid <= valid_7 & head_7 & last_7;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (valid_7 && head_7 && last_7) begin
+            psum_data <= accumulator[quad_7];
+        end
+    end
+
+endmodule

@@ -1,0 +1,152 @@
+// ============================================================================
+// ldec_recon_east.sv : entropy interface registers and symbol flow control
+// ============================================================================
+
+module ldec_recon_east (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        lat_space,
+
+    // Index FIFO head
+    input  logic        index_empty,
+    input  logic [47:0] index_head,
+    output logic        index_pop,
+
+    // Entropy interface
+    output logic        ent_idx_valid,
+    input  logic        ent_idx_ready,
+    output logic [47:0] ent_idx_data,
+    input  logic        ent_sym_valid,
+    output logic        ent_sym_ready,
+    input  logic [63:0] ent_sym_data,
+
+    // Accepted symbol beat
+    output logic        symbol_valid,
+    output logic [63:0] symbol_data
+);
+
+    logic        index_valid_q;
+    logic [47:0] index_data_q;
+    logic        spare_valid_q;
+    logic [47:0] spare_data_q;
+    logic        index_fill;
+    logic        index_fire;
+    logic        index_sent_q;
+
+    logic        symbol_valid_q;
+    logic [63:0] symbol_data_q;
+
+    logic [4:0]  outstanding_q;
+    logic [4:0]  outstanding;
+    logic        symbol_ready_q;
+
+    // ------------------------------------------------------------------------
+    // Index output register and spare
+    // ------------------------------------------------------------------------
+
+    // ent_idx_ready arrives late in the cycle. The FIFO is popped into a
+    // spare register only by state known at the clock edge, so the ready only
+    // selects between two early values of the output register.
+    assign index_fill = !index_empty && !spare_valid_q;
+    assign index_pop  = index_fill;
+    assign index_fire = index_valid_q && ent_idx_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            index_valid_q <= 1'b0;
+            spare_valid_q <= 1'b0;
+        end else if (index_fire) begin
+            index_valid_q <= spare_valid_q || index_fill;
+            spare_valid_q <= 1'b0;
+        end else begin
+            index_valid_q <= index_valid_q || index_fill;
+            spare_valid_q <= index_valid_q && (spare_valid_q || index_fill);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (index_fire) begin
+            index_data_q <= spare_valid_q ? spare_data_q : index_head;
+        end else if (!index_valid_q) begin
+            index_data_q <= index_head;
+        end
+    end
+
+    // Loading the head of an empty FIFO is harmless, because valid stays 0.
+    always_ff @(posedge clk) begin
+        if (index_fill) begin
+            spare_data_q <= index_head;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            index_sent_q <= 1'b0;
+        end else begin
+            index_sent_q <= ent_idx_valid && ent_idx_ready;
+        end
+    end
+
+    assign ent_idx_valid = index_valid_q && rst_n;
+    assign ent_idx_data  = index_data_q;
+
+    // ------------------------------------------------------------------------
+    // Symbol input register
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            symbol_valid_q <= 1'b0;
+        end else begin
+            symbol_valid_q <= ent_sym_valid && ent_sym_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        symbol_data_q <= ent_sym_data;
+    end
+
+    assign symbol_valid = symbol_valid_q;
+    assign symbol_data  = symbol_data_q;
+
+    // ------------------------------------------------------------------------
+    // Outstanding index beats
+    // ------------------------------------------------------------------------
+
+    // The counter takes the registered transfers, so it lags one edge.
+    // outstanding adds them back and counts every transfer up to the last edge.
+    assign outstanding = outstanding_q + {4'd0, index_sent_q} - {4'd0, symbol_valid_q};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            outstanding_q <= 5'd0;
+        end else begin
+            outstanding_q <= outstanding;
+        end
+    end
+
+    // A symbol may be accepted at the coming edge whenever ready is high, so
+    // ready for the edge after it needs a second outstanding beat. Index beats
+    // sent at the coming edge are not counted yet.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            symbol_ready_q <= 1'b0;
+        end else begin
+            symbol_ready_q <= lat_space && (outstanding > {4'd0, symbol_ready_q});
+        end
+    end
+
+    assign ent_sym_ready = symbol_ready_q && rst_n;
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(ent_sym_valid && ent_sym_ready) || (outstanding != 5'd0));
+            assert (outstanding <= 5'd16);
+        end
+    end
+
+endmodule
