@@ -1,0 +1,159 @@
+# ============================================================================
+# Makefile : Galloon-LDEC implementation flow
+# ============================================================================
+
+LDEC_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD      := $(LDEC_ROOT)/build
+SCRIPTS    := $(LDEC_ROOT)/flow/scripts
+FLOW_HOME  ?= /opt/orfs/flow
+OPENROAD   ?= openroad
+LEVELS     := ldec_lane ldec_recon ldec_top
+STAGES     := synth floorplan pdn place abstract
+
+NUM_CORES  ?= 8
+CLK_PERIOD ?= 926
+SDC_DIR    ?= $(LDEC_ROOT)/constraints
+
+export LDEC_ROOT BUILD NUM_CORES CLK_PERIOD FLOW_HOME
+
+# Platform list plus the 4x flop, which has no scan twin
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: all $(foreach stage,$(STAGES),$(stage) $(addprefix $(stage)-,$(LEVELS))) \
+        check-floorplan $(addprefix check-floorplan-,$(LEVELS)) clean
+all: place
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs (file contents and settings)
+# differs from the one stored beside its result, whatever the file dates.
+# run_stage LEVEL, STAGE, INPUT FILES, SETTINGS, COMMAND
+define run_stage
+	@mkdir -p $(BUILD)/$(1)
+	@hash=$$( { cat $(3) 2>/dev/null || echo missing; echo '$(4)'; } | sha256sum | cut -c1-32 ); \
+	if [ -f $(BUILD)/$(1)/$(2).hash ] && [ "$$(cat $(BUILD)/$(1)/$(2).hash)" = "$$hash" ] \
+	   && [ -f $(BUILD)/$(1)/$(2).done ]; then \
+	    echo "$(1) $(2): up to date"; \
+	else \
+	    for f in $(3); do [ -f $$f ] || { echo "$(1) $(2): missing input $$f"; exit 1; }; done; \
+	    rm -f $(BUILD)/$(1)/$(2).done; \
+	    echo "$(1) $(2): running, log in build/$(1)/$(2).log"; \
+	    ( $(5) ) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	    echo $$hash > $(BUILD)/$(1)/$(2).hash; \
+	    touch $(BUILD)/$(1)/$(2).done; \
+	fi
+endef
+
+or_run = QT_QPA_PLATFORM=offscreen LEVEL=$(1) FUNC_SDC=$(SDC_DIR)/$(1)_func.sdc $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(SCRIPTS)/$(2)
+
+SETTINGS   := $(SCRIPTS)/settings.tcl
+FLOW_SETS   = $(CLK_PERIOD) $(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Synthesis (ORFS, yosys only)
+# ----------------------------------------------------------------------------
+
+# The SDC is left out of the hash, since ABC takes only CLK_PERIOD from it
+
+# slang writes the default parameters onto the top's black-box instances,
+# which the netlist readers of OpenROAD and OpenSTA reject. The blocks are
+# placed with no override, so the list is dropped.
+UNPARAMETERIZE := s/\b(ldec_(?:lane|recon)) \#\((?:[^()]|\([^()]*\))*\)\s*(u_\w+)/$$1 $$2/g
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(LDEC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
+       LDEC_FUNC_SDC=$(SDC_DIR)/$(1)_func.sdc ABC_CLOCK_PERIOD_IN_PS=$(CLK_PERIOD) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+orfs_sources = $(shell $(call orfs,$(1)) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
+orfs_result  = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
+
+$(addprefix synth-,$(LEVELS)): synth-%:
+	$(call run_stage,$*,synth,$(call orfs_sources,$*) $(LDEC_ROOT)/flow/$*/config.mk,$(FLOW_SETS), \
+	    rm -rf $(BUILD)/$*/orfs && $(call orfs,$*) $(call orfs_result,$*) && \
+	    perl -0pe '$(UNPARAMETERIZE)' $(call orfs_result,$*) > $(BUILD)/$*/synth.v && \
+	    cp $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt $(BUILD)/$*/synth_stat.txt)
+
+# ----------------------------------------------------------------------------
+# Physical stages (own Tcl in OpenROAD)
+# ----------------------------------------------------------------------------
+
+BLOCK_VIEWS := $(foreach level,ldec_lane ldec_recon,$(BUILD)/$(level)/$(level).lef \
+                 $(BUILD)/$(level)/$(level)_slow.lib)
+
+floorplan-ldec_top: abstract-ldec_lane abstract-ldec_recon
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
+	$(call run_stage,$*,floorplan,$(BUILD)/$*/synth.v $(SETTINGS) \
+	    $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(if $(filter ldec_top,$*),$(BLOCK_VIEWS)), \
+	    $(FLOW_SETS),$(call or_run,$*,floorplan.tcl))
+
+$(addprefix pdn-,$(LEVELS)): pdn-%: floorplan-%
+	$(call run_stage,$*,pdn,$(BUILD)/$*/floorplan.odb $(SETTINGS) $(SCRIPTS)/pdn.tcl, \
+	    $(FLOW_SETS),$(call or_run,$*,pdn.tcl))
+
+$(addprefix place-,$(LEVELS)): place-%: pdn-%
+	$(call run_stage,$*,place,$(BUILD)/$*/pdn.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
+	    $(SCRIPTS)/place.tcl,$(FLOW_SETS),$(call or_run,$*,place.tcl))
+
+# One session a corner, so that each view keeps its own clock-to-output
+$(addprefix abstract-,ldec_lane ldec_recon): abstract-%: place-%
+	$(call run_stage,$*,abstract,$(BUILD)/$*/place.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
+	    $(SCRIPTS)/abstract.tcl,$(FLOW_SETS), \
+	    CORNER=slow $(call or_run,$*,abstract.tcl) && CORNER=fast $(call or_run,$*,abstract.tcl))
+abstract-ldec_top:
+	@echo "ldec_top is the top level and has no abstract"
+
+# ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
+	LEVEL=$* ODB=$(BUILD)/$*/place.odb $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Own measurements: SLVT share and utilization
+# ----------------------------------------------------------------------------
+
+# Level: starting utilization band (percent)
+UTIL_BAND_ldec_lane  := 52 57
+UTIL_BAND_ldec_recon := 58 63
+UTIL_BAND_ldec_top   := 0 100
+SLVT_MAX_PCT         ?= 28
+
+.PHONY: metrics $(addprefix metrics-,$(LEVELS))
+metrics: $(addprefix metrics-,$(LEVELS))
+$(addprefix metrics-,$(LEVELS)): metrics-%:
+	LEVEL=$* ODB=$(BUILD)/$*/place.odb SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	    UTIL_MIN_PCT=$(word 1,$(UTIL_BAND_$*)) UTIL_MAX_PCT=$(word 2,$(UTIL_BAND_$*)) \
+	    $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/cell_metrics.tcl
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+
+PYTHON ?= python3
+
+.PHONY: model cases reset-x bench ci
+model:
+	$(PYTHON) model/ldec_model.py --self-test
+	$(PYTHON) model/ldec_model.py tests/cases/base tests/cases/overflow tests/cases/table
+
+cases:
+	$(PYTHON) tests/cases/generate.py
+
+reset-x:
+	scripts/reset_x_check.sh rtl $(BUILD)/reset_x
+
+bench:
+	signoff run signoff/ldec_top.toml --only design,bench --out $(BUILD)/signoff/bench
+
+# The checks of every landing (the README's test command)
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,82 @@
+# ============================================================================
+# place.tcl : timing-driven global and detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $build/pdn.odb
+read_sdc $::env(FUNC_SDC)
+set_flow_layers
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# Cell density a little above the free area's share, so that the MAC array
+# and the window registers stay compact around their pins
+set density [dict get {ldec_lane 0.62 ldec_recon 0.66 ldec_top 0.60} $level]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report [open $build/place_report.txt w]
+
+set block [ord::get_db_block]
+set cells 0
+set slvt  0
+set taps  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} continue
+    if {[string match TAPCELL* [$master getName]]} {
+        incr taps
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+lassign [design_area] cell_area macro_area
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+puts $report [format "%-24s %s"      level        $level]
+puts $report [format "%-24s %d"      cells        $cells]
+puts $report [format "%-24s %d"      taps         $taps]
+puts $report [format "%-24s %.1f"    slvt_pct     [expr {100.0 * $slvt / $cells}]]
+puts $report [format "%-24s %.1f"    cell_area    $cell_area]
+puts $report [format "%-24s %.1f"    macro_area   $macro_area]
+puts $report [format "%-24s %.1f"    utilization  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-24s %.1f"    wns_ps       [sta::worst_slack -max]]
+puts $report [format "%-24s %.1f"    tns_ps       [sta::total_negative_slack -max]]
+close $report
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $build/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/place_timing.txt
+puts [exec cat $build/place_report.txt]
+
+write_db $build/place.odb
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Rails and straps hidden, so that the cells and macros show
+save_image -width 1000 \
+    -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build/$level.png
