@@ -10,7 +10,10 @@ Galloon-LDEC interface specification
 ========
 
 Every data port is registered inside the level that owns it, and no path
-runs combinationally from one input port to an output port. All ports but
+runs combinationally from one input port to an output port. The one
+exception is the assertion of ``rst_n``, which clears a reset register at
+each edge asynchronously and so drops that edge's ``valid`` and ``ready``
+outputs at once. All ports but
 the register port are timed by ``clk``. The register port is timed by
 ``cfg_clk``.
 
