@@ -6,6 +6,7 @@
     "rtl/ldec_clock_gate.sv",
     "rtl/ldec_gather.sv",
     "rtl/ldec_hyp_loader.sv",
+    "rtl/ldec_latents_out.sv",
     "rtl/ldec_lane.sv",
     "rtl/ldec_lane_hidden.sv",
     "rtl/ldec_lane_mac.sv",
@@ -19,6 +20,7 @@
     "rtl/ldec_recon_pending.sv",
     "rtl/ldec_recon_table.sv",
     "rtl/ldec_regs.sv",
+    "rtl/ldec_reset_retime.sv",
     "rtl/ldec_reset_sync.sv",
     "rtl/ldec_sequencer.sv",
     "rtl/ldec_sram_256x128.sv",

@@ -451,7 +451,7 @@ Port                  Dir   Bits   Use
 ``tbl_we``            in    1      scale-table write
 ``tbl_addr``          in    6      scale-table entry
 ``tbl_wdata``         in    16     value to write
-``tbl_rdata``         out   16     entry at ``tbl_addr`` of the previous cycle
+``tbl_rdata``         out   16     entry at ``tbl_addr`` two cycles before
 ``ent_idx_*``,        \-    \-     the entropy interface, straight to the top's
 ``ent_sym_*``                      ports (see the interface specification)
 ====================  ====  =====  ==============================================

@@ -28,6 +28,11 @@ module ldec_broadcast (
     input  logic [2:0]     sym_wr_sram,
     input  logic [7:0]     sym_wr_addr,
 
+    // Latents read-back, even and odd channel SRAM
+    input  logic [1:0]     lat_rd_valid,
+    input  logic [2*2-1:0] lat_rd_slice,
+    input  logic [2*8-1:0] lat_rd_addr,
+
     // Buffer SRAMs, H0 to H3 and S0 to S7
     output logic [3:0]     hbuf_enable,
     output logic [3:0]     hbuf_write,
@@ -47,16 +52,19 @@ module ldec_broadcast (
 );
 
     // ------------------------------------------------------------------------
-    // Write over read
+    // Write, then latents read, then window read
     // ------------------------------------------------------------------------
 
     logic hyp_conflict;
     logic sym_conflict;
+    logic lat_conflict;
     logic read;
 
     assign hyp_conflict = hyp_wr_valid && !fetch_slice && (hyp_wr_pair == fetch_source[0]);
     assign sym_conflict = sym_wr_valid && fetch_slice && (sym_wr_sram[2:1] == fetch_source);
-    assign fetch_accept = fetch_zero || !(hyp_conflict || sym_conflict);
+    assign lat_conflict = fetch_slice && ((lat_rd_valid[0] && (lat_rd_slice[1:0] == fetch_source))
+                                          || (lat_rd_valid[1] && (lat_rd_slice[3:2] == fetch_source)));
+    assign fetch_accept = fetch_zero || !(hyp_conflict || sym_conflict || lat_conflict);
     assign read         = fetch_valid && fetch_accept && !fetch_zero;
 
     // ------------------------------------------------------------------------
@@ -79,14 +87,23 @@ module ldec_broadcast (
 
     for (genvar bank = 0; bank < 8; bank++) begin : g_sbuf
         logic sbuf_wr;
+        logic sbuf_lat;
         logic sbuf_rd;
 
-        assign sbuf_wr = sym_wr_valid && (sym_wr_sram == bank[2:0]);
-        assign sbuf_rd = read && fetch_slice && (fetch_source == bank[2:1]);
+        assign sbuf_wr  = sym_wr_valid && (sym_wr_sram == bank[2:0]);
+        assign sbuf_lat = lat_rd_valid[bank[0]] && (lat_rd_slice[bank[0]*2 +: 2] == bank[2:1]);
+        assign sbuf_rd  = read && fetch_slice && (fetch_source == bank[2:1]);
 
-        assign sbuf_enable[bank]          = sbuf_wr || sbuf_rd;
+        assign sbuf_enable[bank]          = sbuf_wr || sbuf_lat || sbuf_rd;
         assign sbuf_write[bank]           = sbuf_wr;
-        assign sbuf_addr[bank*8 +: 8]     = sbuf_wr ? sym_wr_addr : fetch_addr;
+        assign sbuf_addr[bank*8 +: 8]     = sbuf_wr ? sym_wr_addr : (sbuf_lat ? lat_rd_addr[bank[0]*8 +: 8] : fetch_addr);
+
+        always_ff @(posedge clk) begin
+            if (rst_n) begin
+                assert (!(sbuf_wr && sbuf_lat))
+                    else $error("latents read of S%0d in a cycle in which it is written", bank);
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -201,13 +218,11 @@ module ldec_broadcast (
         assign act_data[lane*256 +: 256] = lane_data_q;
     end
 
-`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(hyp_wr_valid && read && !fetch_slice))
                 else $error("hyperprior buffer read while it is loaded");
         end
     end
-`endif
 
 endmodule

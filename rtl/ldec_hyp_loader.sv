@@ -112,7 +112,6 @@ module ldec_hyp_loader (
         wr_addr <= {beat_q[8:5], beat_q[3:0]};
     end
 
-`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(tile_start && (state_q != FULL)))
@@ -121,6 +120,5 @@ module ldec_hyp_loader (
                 else $error("hyperprior released while not in use");
         end
     end
-`endif
 
 endmodule

@@ -13,8 +13,11 @@ module ldec_lane_hidden (
 
     // Each channel shifts in its 16 positions in order, so position 0 ends at
     // index 0 after the last value and no write address is needed.
-    for (genvar c = 0; c < 16; c++) begin : g_channel
-        logic channel_clk;
+    genvar c;
+
+    for (c = 0; c < 16; c++) begin : g_channel
+        logic              channel_clk;
+        logic [15:0][6:0]  positions_q;
 
         ldec_clock_gate u_channel_gate (
             .clk       (clk),
@@ -24,11 +27,10 @@ module ldec_lane_hidden (
         );
 
         always_ff @(posedge channel_clk) begin
-            hidden[c][15] <= write_value;
-            for (int p = 0; p < 15; p++) begin
-                hidden[c][p] <= hidden[c][p+1];
-            end
+            positions_q <= {write_value, positions_q[15:1]};
         end
+
+        assign hidden[c] = positions_q;
     end
 
 endmodule

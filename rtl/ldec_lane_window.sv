@@ -17,9 +17,13 @@ module ldec_lane_window #(
     localparam int SLOTS = (LANE_CIN + 1) / 2;
 
     // One gate per window and slot, each slot taking two channel-rows
-    for (genvar w = 0; w < 2; w++) begin : g_window
-        for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-            logic slot_clk;
+    genvar w;
+    genvar s;
+
+    for (w = 0; w < 2; w++) begin : g_window
+        for (s = 0; s < SLOTS; s++) begin : g_slot
+            logic         slot_clk;
+            logic [127:0] even_row_q;
 
             ldec_clock_gate u_slot_gate (
                 .clk       (clk),
@@ -29,13 +33,19 @@ module ldec_lane_window #(
             );
 
             always_ff @(posedge slot_clk) begin
-                window[w][2*s] <= beat_data[127:0];
+                even_row_q <= beat_data[127:0];
             end
 
+            assign window[w][2*s] = even_row_q;
+
             if (2 * s + 1 < LANE_CIN) begin : g_odd
+                logic [127:0] odd_row_q;
+
                 always_ff @(posedge slot_clk) begin
-                    window[w][2*s+1] <= beat_data[255:128];
+                    odd_row_q <= beat_data[255:128];
                 end
+
+                assign window[w][2*s+1] = odd_row_q;
             end
         end
     end

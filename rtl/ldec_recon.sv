@@ -31,6 +31,8 @@ module ldec_recon (
 
     logic [63:0][15:0]  table_entries;
 
+    logic               reset_q;
+
     logic               gather_valid_q;
     logic [127:0]       gather_mean_q;
     logic [127:0]       gather_scale_q;
@@ -73,11 +75,21 @@ module ldec_recon (
     );
 
     // ------------------------------------------------------------------------
+    // Reset register
+    // ------------------------------------------------------------------------
+
+    // The port gating takes rst_n straight from the pin, while the unit's own
+    // flops take this registered copy, so the pin net drives only a few gates.
+    always_ff @(posedge clk) begin
+        reset_q <= rst_n;
+    end
+
+    // ------------------------------------------------------------------------
     // Gather input register
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_q) begin
             gather_valid_q <= 1'b0;
         end else begin
             gather_valid_q <= rc_valid;
@@ -95,7 +107,7 @@ module ldec_recon (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_q) begin
             stage_valid_q <= 4'd0;
         end else begin
             stage_valid_q <= {stage_valid_q[2:0], gather_valid_q};
@@ -128,7 +140,7 @@ module ldec_recon (
         .WIDTH (48)
     ) u_index_fifo (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_q),
         .test_mode (test_mode),
         .push      (stage_valid_q[3]),
         .push_data (beat_index),
@@ -141,7 +153,7 @@ module ldec_recon (
         .WIDTH (72)
     ) u_pending_fifo (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (reset_q),
         .test_mode (test_mode),
         .push      (stage_valid_q[3]),
         .push_data (beat_pending),
@@ -156,7 +168,8 @@ module ldec_recon (
 
     ldec_recon_east u_east (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_q),
+        .port_rst_n    (rst_n),
         .lat_space     (lat_space),
         .index_empty   (index_empty),
         .index_head    (index_head),
@@ -193,7 +206,7 @@ module ldec_recon (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_q) begin
             sum_valid_q <= 1'b0;
         end else begin
             sum_valid_q <= symbol_valid;
@@ -209,7 +222,7 @@ module ldec_recon (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_q) begin
             rec_valid_q <= 1'b0;
             credit_q    <= 1'b0;
         end else begin

@@ -5,6 +5,7 @@
 module ldec_recon_east (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        lat_space,
 
     // Index FIFO head
@@ -87,7 +88,7 @@ module ldec_recon_east (
         end
     end
 
-    assign ent_idx_valid = index_valid_q && rst_n;
+    assign ent_idx_valid = index_valid_q && port_rst_n;
     assign ent_idx_data  = index_data_q;
 
     // ------------------------------------------------------------------------
@@ -136,7 +137,7 @@ module ldec_recon_east (
         end
     end
 
-    assign ent_sym_ready = symbol_ready_q && rst_n;
+    assign ent_sym_ready = symbol_ready_q && port_rst_n;
 
     // ------------------------------------------------------------------------
     // Assertions

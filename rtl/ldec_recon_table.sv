@@ -12,7 +12,22 @@ module ldec_recon_table (
     output logic [63:0][15:0] entries
 );
 
+    logic        write_q;
+    logic [5:0]  addr_q;
+    logic [15:0] wdata_q;
     logic [15:0] rdata_q;
+
+    // ------------------------------------------------------------------------
+    // Port registers
+    // ------------------------------------------------------------------------
+
+    // The register block sits at the far edge of the die, so its table port is
+    // registered here before any decode or read mux.
+    always_ff @(posedge clk) begin
+        write_q <= write;
+        addr_q  <= addr;
+        wdata_q <= wdata;
+    end
 
     // ------------------------------------------------------------------------
     // Entries
@@ -24,7 +39,7 @@ module ldec_recon_table (
         logic        entry_clk;
         logic [15:0] value_q;
 
-        assign write_here = write && (addr == 6'(i));
+        assign write_here = write_q && (addr_q == 6'(i));
 
         ldec_clock_gate u_gate (
             .clk       (clk),
@@ -34,7 +49,7 @@ module ldec_recon_table (
         );
 
         always_ff @(posedge entry_clk) begin
-            value_q <= wdata;
+            value_q <= wdata_q;
         end
 
         assign entries[i] = value_q;
@@ -45,7 +60,7 @@ module ldec_recon_table (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        rdata_q <= entries[addr];
+        rdata_q <= entries[addr_q];
     end
 
     assign rdata = rdata_q;

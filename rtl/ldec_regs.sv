@@ -36,7 +36,7 @@ module ldec_regs (
     logic               hit_head;
     read_source_t       source;
 
-    logic [1:0]         pipe_valid_q;
+    logic [3:0]         pipe_valid_q;
     read_source_t       source_q;
     logic [3:0]         head_select_q;
     logic               enable_q;
@@ -75,16 +75,17 @@ module ldec_regs (
     // Access pipeline
     // ------------------------------------------------------------------------
 
-    // Every access takes the same two stages, because a table read needs one
-    // cycle for the address to reach the reconstruction unit and one for its
-    // registered read data to come back.
+    // Every access takes the same four stages, because a table read crosses
+    // the die twice: the address is registered here and again in the
+    // reconstruction unit, and its registered read data gets a whole cycle to
+    // come back.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            pipe_valid_q <= 2'd0;
+            pipe_valid_q <= 4'd0;
             done_q       <= 1'b0;
         end else begin
-            pipe_valid_q <= {pipe_valid_q[0], acc_valid};
-            done_q       <= pipe_valid_q[1];
+            pipe_valid_q <= {pipe_valid_q[2:0], acc_valid};
+            done_q       <= pipe_valid_q[3];
         end
     end
 
@@ -161,7 +162,7 @@ module ldec_regs (
     end
 
     always_ff @(posedge clk) begin
-        if (pipe_valid_q[1]) begin
+        if (pipe_valid_q[3]) begin
             rdata_q <= read_value;
         end
     end

@@ -452,7 +452,6 @@ module ldec_sequencer #(
     // Checks
     // ------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (credits_q <= 5'd16)
@@ -465,6 +464,5 @@ module ldec_sequencer #(
                 else $error("weight read from a bank that is not loaded");
         end
     end
-`endif
 
 endmodule

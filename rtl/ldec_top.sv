@@ -56,6 +56,44 @@ module ldec_top (
         .sync_rst_n  (cfg_sync_rst_n)
     );
 
+    // The synchronized reset is registered again beside each port group and
+    // at the reconstruction unit. The pin clears these registers at once, so
+    // every valid and ready output falls with the reset, and their release
+    // does not cross the die from the synchronizer in the output budget.
+    logic north_rst_n;
+    logic south_rst_n;
+    logic recon_rst_n;
+
+    ldec_reset_retime u_north_reset (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .sync_rst_n  (core_rst_n),
+        .edge_rst_n  (north_rst_n)
+    );
+
+    ldec_reset_retime u_south_reset (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .sync_rst_n  (core_rst_n),
+        .edge_rst_n  (south_rst_n)
+    );
+
+    ldec_reset_retime u_recon_reset (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .sync_rst_n  (core_rst_n),
+        .edge_rst_n  (recon_rst_n)
+    );
+
+    // One reset register beside each lane
+    logic [3:0] lane_rst_n;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+        always_ff @(posedge clk) begin
+            lane_rst_n[lane] <= core_rst_n;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
@@ -147,7 +185,7 @@ module ldec_top (
         .wr_data     (hyp_wr_data)
     );
 
-    assign hyp_ready       = hyp_ready_q & core_rst_n;
+    assign hyp_ready       = hyp_ready_q & north_rst_n;
     assign status_hyp_full = hyp_full;
 
     // ------------------------------------------------------------------------
@@ -177,7 +215,7 @@ module ldec_top (
         .wr_data      (wgt_wr_data)
     );
 
-    assign wgt_ready = wgt_ready_q & core_rst_n;
+    assign wgt_ready = wgt_ready_q & north_rst_n;
 
     // ------------------------------------------------------------------------
     // Sequencer and window fetch
@@ -244,7 +282,11 @@ module ldec_top (
     logic         sym_wr_valid;
     logic [2:0]   sym_wr_sram;
     logic [7:0]   sym_wr_addr;
+    logic         sym_wr_high;
     logic [127:0] sym_wr_data;
+    logic [1:0]   lat_rd_valid;
+    logic [2*2-1:0] lat_rd_slice;
+    logic [2*8-1:0] lat_rd_addr;
 
     logic [3:0]     hbuf_enable;
     logic [3:0]     hbuf_write;
@@ -254,8 +296,7 @@ module ldec_top (
     logic [7:0]     sbuf_enable;
     logic [7:0]     sbuf_write;
     logic [8*8-1:0] sbuf_addr;
-    logic [6*128-1:0] sbuf_rdata;
-    logic [2*128-1:0] unused_sbuf_rdata;
+    logic [8*128-1:0] sbuf_rdata;
 
     logic [3:0]       act_valid;
     logic [3:0]       act_win;
@@ -281,6 +322,9 @@ module ldec_top (
         .sym_wr_valid    (sym_wr_valid),
         .sym_wr_sram     (sym_wr_sram),
         .sym_wr_addr     (sym_wr_addr),
+        .lat_rd_valid    (lat_rd_valid),
+        .lat_rd_slice    (lat_rd_slice),
+        .lat_rd_addr     (lat_rd_addr),
         .hbuf_enable     (hbuf_enable),
         .hbuf_write      (hbuf_write),
         .hbuf_addr       (hbuf_addr),
@@ -289,7 +333,7 @@ module ldec_top (
         .sbuf_enable     (sbuf_enable),
         .sbuf_write      (sbuf_write),
         .sbuf_addr       (sbuf_addr),
-        .sbuf_rdata      (sbuf_rdata),
+        .sbuf_rdata      (sbuf_rdata[6*128-1:0]),
         .act_valid       (act_valid),
         .act_win         (act_win),
         .act_slot        (act_slot),
@@ -384,7 +428,7 @@ module ldec_top (
         .write  (sbuf_write[6]),
         .addr   (sbuf_addr[55:48]),
         .wdata  (sym_wr_data),
-        .rdata  (unused_sbuf_rdata[127:0])
+        .rdata  (sbuf_rdata[895:768])
     );
     ldec_sram_256x128 u_sbuf7 (
         .clk    (clk),
@@ -392,7 +436,7 @@ module ldec_top (
         .write  (sbuf_write[7]),
         .addr   (sbuf_addr[63:56]),
         .wdata  (sym_wr_data),
-        .rdata  (unused_sbuf_rdata[255:128])
+        .rdata  (sbuf_rdata[1023:896])
     );
     // ------------------------------------------------------------------------
     // Lanes
@@ -403,7 +447,7 @@ module ldec_top (
 
     ldec_lane u_lane0 (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (lane_rst_n[0]),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
         .scan_in      (scan_in[3]),
@@ -436,7 +480,7 @@ module ldec_top (
 
     ldec_lane u_lane1 (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (lane_rst_n[1]),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
         .scan_in      (scan_in[4]),
@@ -469,7 +513,7 @@ module ldec_top (
 
     ldec_lane u_lane2 (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (lane_rst_n[2]),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
         .scan_in      (scan_in[5]),
@@ -502,7 +546,7 @@ module ldec_top (
 
     ldec_lane u_lane3 (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (lane_rst_n[3]),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
         .scan_in      (scan_in[6]),
@@ -565,7 +609,7 @@ module ldec_top (
 
     ldec_recon u_recon (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (recon_rst_n),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
         .scan_in       (scan_in[2]),
@@ -594,19 +638,37 @@ module ldec_top (
     // Symbol writer and latents out
     // ------------------------------------------------------------------------
 
-    logic lat_valid_q;
+    logic [1:0] rec_quarter;
+    logic       lat_valid_q;
 
     ldec_symbol_writer u_symbol_writer (
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .test_mode    (test_mode),
+        .rec_valid    (rec_valid),
+        .rec_data     (rec_data),
+        .rec_quarter  (rec_quarter),
+        .wr_valid     (sym_wr_valid),
+        .wr_sram      (sym_wr_sram),
+        .wr_addr      (sym_wr_addr),
+        .wr_high      (sym_wr_high),
+        .wr_data      (sym_wr_data),
+        .rows_written (rows_written)
+    );
+
+    ldec_latents_out u_latents_out (
         .clk         (clk),
         .rst_n       (core_rst_n),
         .test_mode   (test_mode),
         .rec_valid   (rec_valid),
-        .rec_data    (rec_data),
+        .rec_quarter (rec_quarter),
         .wr_valid    (sym_wr_valid),
         .wr_sram     (sym_wr_sram),
-        .wr_addr     (sym_wr_addr),
-        .wr_data     (sym_wr_data),
-        .rows_written (rows_written),
+        .wr_high     (sym_wr_high),
+        .rd_valid    (lat_rd_valid),
+        .rd_slice    (lat_rd_slice),
+        .rd_addr     (lat_rd_addr),
+        .sbuf_rdata  (sbuf_rdata),
         .lat_valid   (lat_valid_q),
         .lat_ready   (lat_ready),
         .lat_data    (lat_data),
@@ -614,7 +676,21 @@ module ldec_top (
         .tile_done   (tile_done)
     );
 
-    assign lat_valid = lat_valid_q & core_rst_n;
+    assign lat_valid = lat_valid_q & south_rst_n;
+
+    // Port registers leave reset with their edge reset
+    always_ff @(posedge clk) begin
+        if (core_rst_n) begin
+            assert (!(hyp_ready_q && !north_rst_n))
+                else $error("hyperprior ready while the north reset is held");
+            assert (!(wgt_ready_q && !north_rst_n))
+                else $error("weight ready while the north reset is held");
+            assert (!(lat_valid_q && !south_rst_n))
+                else $error("latents valid while the south reset is held");
+            assert (!(rc_valid && !recon_rst_n))
+                else $error("gather beat sent while the reconstruction unit is in reset");
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Scan chains

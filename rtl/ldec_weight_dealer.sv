@@ -207,7 +207,6 @@ module ldec_weight_dealer (
 
     assign bank_full = bank_full_q;
 
-`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(accept && !bank_free_q[bank_q]))
@@ -216,6 +215,5 @@ module ldec_weight_dealer (
                 else $error("bank released before it was loaded");
         end
     end
-`endif
 
 endmodule

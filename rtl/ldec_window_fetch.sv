@@ -156,7 +156,6 @@ module ldec_window_fetch (
         end
     end
 
-`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(tile_start && active_q))
@@ -165,6 +164,5 @@ module ldec_window_fetch (
                 else $error("slice-buffer read ahead of the scoreboard");
         end
     end
-`endif
 
 endmodule
