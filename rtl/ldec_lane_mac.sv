@@ -164,41 +164,82 @@ module ldec_lane_mac #(
     logic                          head_4;
     logic [1:0]                    quad_4;
 
-    // Window tap at position 4q+p+dx-1, zero beyond the tile edge
-    always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            for (int k = 0; k < LANE_CIN; k++) begin
-                operand_3[p][k] = 8'd0;
-                for (int w = 0; w < 2; w++) begin
-                    for (int q = 0; q < 4; q++) begin
-                        for (int dx = 0; dx < 3; dx++) begin
-                            if (4*q + p + dx >= 1 && 4*q + p + dx <= 16) begin
-                                operand_3[p][k] = operand_3[p][k] | ({8{source_3[p][12*w + 3*q + dx]}} & window[w][k][4*q + p + dx - 1]);
-                            end
-                        end
-                    end
-                end
-                for (int j = 0; j < HEAD_STEPS; j++) begin
-                    for (int q = 0; q < 4; q++) begin
-                        if (LANE_CIN*j + k < 16) begin
-                            operand_3[p][k] = operand_3[p][k] | ({8{source_3[p][24 + 4*j + q]}} & {1'b0, hidden[LANE_CIN*j + k][4*q + p]});
+    // Operand and weight selects, one OR of masked taps per multiplier. Taps
+    // are built in generate blocks with constant indexes, because Icarus
+    // rejects variable indexes into these packed arrays.
+    genvar p;
+    genvar k;
+    genvar w;
+    genvar q;
+    genvar dx;
+    genvar j;
+
+    for (p = 0; p < 4; p++) begin : g_position
+        for (k = 0; k < LANE_CIN; k++) begin : g_column
+            logic [SOURCES-1:0]      select;
+            logic [SOURCES-1:0][7:0] tap;
+            logic [7:0]              operand;
+
+            assign select = source_3[p];
+
+            // Window tap at position 4q+p+dx-1, zero beyond the tile edge
+            for (w = 0; w < 2; w++) begin : g_window
+                for (q = 0; q < 4; q++) begin : g_quad
+                    for (dx = 0; dx < 3; dx++) begin : g_column_offset
+                        if (4*q + p + dx >= 1 && 4*q + p + dx <= 16) begin : g_inside
+                            assign tap[12*w + 3*q + dx] = window[w][k][4*q + p + dx - 1];
+                        end else begin : g_edge
+                            assign tap[12*w + 3*q + dx] = 8'd0;
                         end
                     end
                 end
             end
+
+            // Hidden tap of head step j
+            for (j = 0; j < HEAD_STEPS; j++) begin : g_head_step
+                for (q = 0; q < 4; q++) begin : g_quad
+                    if (LANE_CIN*j + k < 16) begin : g_used
+                        assign tap[24 + 4*j + q] = {1'b0, hidden[LANE_CIN*j + k][4*q + p]};
+                    end else begin : g_unused
+                        assign tap[24 + 4*j + q] = 8'd0;
+                    end
+                end
+            end
+
+            always_comb begin
+                operand = 8'd0;
+                for (int source = 0; source < SOURCES; source++) begin
+                    operand = operand | ({8{select[source]}} & tap[source]);
+                end
+            end
+
+            assign operand_3[p][k] = operand;
         end
     end
 
     // Head step j uses hidden channel LANE_CIN*j+k on multiplier column k
-    always_comb begin
-        for (int k = 0; k < LANE_CIN; k++) begin
-            weight_3[k] = {8{weight_source_3[0]}} & conv_weight[8*k +: 8];
-            for (int j = 0; j < HEAD_STEPS; j++) begin
-                if (LANE_CIN*j + k < 16) begin
-                    weight_3[k] = weight_3[k] | ({8{weight_source_3[1 + j]}} & head_word[(LANE_CIN*j + k) / 8][8*((LANE_CIN*j + k) % 8) +: 8]);
-                end
+    for (k = 0; k < LANE_CIN; k++) begin : g_weight
+        logic [HEAD_STEPS:0][7:0] tap;
+        logic [7:0]               weight;
+
+        assign tap[0] = conv_weight[8*k +: 8];
+
+        for (j = 0; j < HEAD_STEPS; j++) begin : g_head_step
+            if (LANE_CIN*j + k < 16) begin : g_used
+                assign tap[1 + j] = head_word[(LANE_CIN*j + k) / 8][8*((LANE_CIN*j + k) % 8) +: 8];
+            end else begin : g_unused
+                assign tap[1 + j] = 8'd0;
             end
         end
+
+        always_comb begin
+            weight = 8'd0;
+            for (int source = 0; source <= HEAD_STEPS; source++) begin
+                weight = weight | ({8{weight_source_3[source]}} & tap[source]);
+            end
+        end
+
+        assign weight_3[k] = weight;
     end
 
     always_ff @(posedge clk) begin
@@ -241,12 +282,16 @@ module ldec_lane_mac #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int p = 0; p < 4; p++) begin
-            for (int k = 0; k < LANE_CIN; k++) begin
-                product_5[p][k] <= 16'($signed(operand_4[p][k]) * $signed(weight_4[k]));
-            end
+    logic [3:0][LANE_CIN-1:0][15:0] product_4;
+
+    for (p = 0; p < 4; p++) begin : g_product
+        for (k = 0; k < LANE_CIN; k++) begin : g_column
+            assign product_4[p][k] = $signed(operand_4[p][k]) * $signed(weight_4[k]);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        product_5 <= product_4;
         bias_5  <= bias_4;
         first_5 <= first_4;
         last_5  <= last_4;
@@ -269,17 +314,26 @@ module ldec_lane_mac #(
     logic             head_6;
     logic [1:0]       quad_6;
 
-    always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            low_sum_5[p]  = 18'd0;
-            high_sum_5[p] = 18'd0;
-            for (int k = 0; k < LOW_TERMS; k++) begin
-                low_sum_5[p] = low_sum_5[p] + 18'($signed(product_5[p][k]));
+    for (p = 0; p < 4; p++) begin : g_tree
+        logic [LANE_CIN-1:0][15:0] products;
+        logic [17:0]               low_sum;
+        logic [17:0]               high_sum;
+
+        assign products = product_5[p];
+
+        always_comb begin
+            low_sum  = 18'd0;
+            high_sum = 18'd0;
+            for (int term = 0; term < LOW_TERMS; term++) begin
+                low_sum = low_sum + 18'($signed(products[term]));
             end
-            for (int k = LOW_TERMS; k < LANE_CIN; k++) begin
-                high_sum_5[p] = high_sum_5[p] + 18'($signed(product_5[p][k]));
+            for (int term = LOW_TERMS; term < LANE_CIN; term++) begin
+                high_sum = high_sum + 18'($signed(products[term]));
             end
         end
+
+        assign low_sum_5[p]  = low_sum;
+        assign high_sum_5[p] = high_sum;
     end
 
     always_ff @(posedge clk) begin
@@ -308,17 +362,21 @@ module ldec_lane_mac #(
     logic [3:0][23:0]      base_6;
     logic [3:0][23:0]      total_6;
 
-    always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            base_6[p]  = first_6 ? bias_6 : accumulator[quad_6][p];
-            total_6[p] = base_6[p] + 24'($signed(low_sum_6[p])) + 24'($signed(high_sum_6[p]));
+    for (p = 0; p < 4; p++) begin : g_total
+        logic [3:0][23:0] quads;
+
+        for (q = 0; q < 4; q++) begin : g_quad
+            assign quads[q] = accumulator[q][p];
         end
+
+        assign base_6[p]  = first_6 ? bias_6 : quads[quad_6];
+        assign total_6[p] = base_6[p] + 24'($signed(low_sum_6[p])) + 24'($signed(high_sum_6[p]));
     end
 
     always_ff @(posedge clk) begin
-        for (int q = 0; q < 4; q++) begin
-            if (valid_6 && quad_6 == q) begin
-                accumulator[q] <= total_6;
+        for (int quad = 0; quad < 4; quad++) begin
+            if (valid_6 && quad_6 == quad) begin
+                accumulator[quad] <= total_6;
             end
         end
     end
