@@ -88,8 +88,8 @@ set_output_delay {*}$core_edge -min 0                          [get_ports {tbl_r
 
 # The synchronized core reset gates ent_idx_valid, ent_sym_ready and
 # rec_valid on its way in, so it must arrive early. The top drives it from
-# a register beside the unit.
-set_input_delay {*}$core_edge -max [expr {0.20 * $clk_period}] [get_ports rst_n]
+# a reset register beside the unit's south-east corner.
+set_input_delay {*}$core_edge -max [expr {0.08 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0                          [get_ports rst_n]
 
 # Scan ports carry no data in this mode. A 10% budget keeps them timed

@@ -120,9 +120,10 @@ between pin and flop at 926 ps.
 
 The reconstruction unit gates ``ent_idx_valid``, ``ent_sym_ready`` and
 ``rec_valid`` with its ``rst_n`` input, so that input shares the period
-with the entropy output budget. Its budget of 20% leaves about 90 ps for
-the gate inside the unit, and requires the top to drive ``u_recon.rst_n``
-from a register or synchronizer beside the unit.
+with the entropy output budget. The top drives ``u_recon.rst_n`` from a
+reset register beside the unit's south-east corner, where the pin sits, so
+the input's budget is 8% (74 ps, a clock-to-output and a short wire). That
+leaves about 200 ps for the gate inside the unit.
 
 5.2 Budgets
 -----------
@@ -149,7 +150,7 @@ recon    ``tbl_we``, ``tbl_addr``,       in    65%         441       296
          ``tbl_wdata``
 recon    ``rc_credit``                   out   65%         375       296
 recon    ``tbl_rdata``                   out   55%         375       389
-recon    ``rst_n``                       in    20%         125       713
+recon    ``rst_n``                       in    8%          74        824
 =======  ==============================  ====  ==========  ========  ==========
 
 ``tbl_rdata`` has a smaller share than the other westward ports, because

@@ -55,6 +55,7 @@ set pin_rules {
         tbl_* west  {M4 M6}
         rec_* south {M5}
         lat_* south {M5}
+        rst_n south {M5}
         *     west  {M4 M6}
     }
     ldec_top {

@@ -170,11 +170,12 @@ if {$level eq "ldec_recon"} {
 
     # West: the gather unit and register block, north to south
     set west [ports_like rc_valid rc_mean* rc_scale* rc_lrp* rc_credit tbl_*]
-    lappend west {*}[ports_like clk rst_n scan_en test_mode scan_in scan_out]
+    lappend west {*}[ports_like clk scan_en test_mode scan_in scan_out]
     spread_pins [lreverse $west] west {M4 M6} 2.0 [expr {$die_height - 2.0}]
 
-    # South: the slice-buffer merge and the latents-out stage
-    spread_pins [ports_like rec_valid rec_data* lat_space] south {M5} 2.0 [expr {$die_width - 2.0}]
+    # South: the slice-buffer merge and the latents-out stage, then the
+    # reset at the east end, next to the entropy outputs that it gates
+    spread_pins [ports_like rec_valid rec_data* lat_space rst_n] south {M5} 2.0 [expr {$die_width - 2.0}]
 }
 
 # ----------------------------------------------------------------------------
