@@ -115,6 +115,15 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
 	LEVEL=$* ODB=$(BUILD)/$*/place.odb $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Constraint checks after placement
+# ----------------------------------------------------------------------------
+
+.PHONY: check-constraints $(addprefix check-constraints-,$(LEVELS))
+check-constraints: $(addprefix check-constraints-,$(LEVELS))
+$(addprefix check-constraints-,$(LEVELS)): check-constraints-%:
+	$(call or_run,$*,check_constraints.tcl)
+
+# ----------------------------------------------------------------------------
 # Own measurements: SLVT share and utilization
 # ----------------------------------------------------------------------------
 

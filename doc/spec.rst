@@ -520,3 +520,47 @@ remain for the two bias reads of each block (2,048 a tile), the
 requantization gap before each head phase (at least 2,048), the slice-0
 head-block load (about 2,304), window and pipeline fills, and stalls for
 credits and scoreboard waits.
+
+8. Floorplan, layers and power
+==============================
+
+The outlines are set from the synthesized area of each level and the
+specification's starting utilization (standard cells and macros over the
+core). The table below derives them from the run of the first placement
+record.
+
+================  =============  ============  =======  ================
+Level             Cells and      Utilization   Aspect   Outline (um)
+                  macros (um2)                 (w:h)
+================  =============  ============  =======  ================
+``ldec_lane``     7,500          52%           2:1      172.8 x 86.4
+``ldec_recon``    5,174          58%           1:2      68.3 x 136.5
+``ldec_top``      \-             \-            2.5:1    736.1 x 294.4
+================  =============  ============  =======  ================
+
+The top's width is four lanes, three 8.2 um channels and the margins. The
+four lanes sit in a row along the north edge (R0), on a 0.432 um grid so
+that their pins land on the top's tracks. The reconstruction unit sits on
+the east edge below lane 3, 6 um from the die edge. The 12 buffer SRAMs
+form a row of six mirrored pairs below lanes 1 and 2, with each pair's pins
+facing its shared 11.8 um channel. Every channel is at most 12 um wide. The
+band between the lanes and the SRAM row holds the broadcast registers, the
+weight dealer and the gather unit; the register bridge and sequencer are on
+the west side.
+
+Pins are placed by edge: every lane pin on the lane's south edge; the
+entropy pins on the reconstruction unit's east edge and its gather and
+register pins on its west edge; at the top, ``hyp_`` and ``wgt_`` on the
+north edge on M7 (they cross the lanes on M7, because M6 carries the
+straps), ``ent_`` on the east edge, ``lat_`` on the south edge, and the
+register port, clocks, resets and scan ports on the west edge. Each level's
+pin order is written to ``build/<level>/pin_order.txt``.
+
+Signals use M1 to M5 in a lane, M1 to M6 in the reconstruction unit and M1
+to M7 at the top. The lane's grid ends in M5 straps, which are its supply
+pins, and the top joins them with M6 straps. The reconstruction unit's grid
+ends on M6 and is joined from M7. M8 and M9 carry the top's mesh only. The
+static IR-drop limit of 3% is shared as 2% for the top and 1% inside each
+partition, since the drops add. SRAM power for the analysis is 1.0 mW per
+``fakeram_256x64`` and 1.6 mW per ``fakeram_256x128`` at 1.12 GHz
+(estimates).

@@ -31,7 +31,7 @@ step() {
 signoff_step() {
     local name="$1"
     shift
-    step "$name" signoff run -j 8 "$@"
+    step "$name" signoff run -j 4 "$@"
 }
 
 # Specification, model and reset behaviour
@@ -45,19 +45,30 @@ for level in ldec_top ldec_lane ldec_recon; do
     signoff_step "function_${level}" signoff/${level}.toml --only lock,design,bench \
         --out build/ci/so_${level}_function
 done
-signoff_step mutants signoff/ldec_top.toml --only mutants --out build/ci/so_mutants
+
+# Mutants take longest, so they run beside the flow steps below
+( signoff run -j 4 signoff/ldec_top.toml --only mutants --out build/ci/so_mutants \
+      > build/ci/mutants.log 2>&1; echo $? > build/ci/mutants.rc ) &
+mutants_job=$!
 
 # Lane flow through placement, and its floorplan and scan targets
-step flow_lane           make place-ldec_lane NUM_CORES=8
+step flow_lane           make place-ldec_lane
+step constraints_lane    make check-constraints-ldec_lane
 step floorplan_lane      make check-floorplan-ldec_lane
 step metrics_lane        make metrics-ldec_lane
 
 # Constraints and taps of every level
-step synth_recon         make synth-ldec_recon NUM_CORES=8
-step synth_top           make synth-ldec_top NUM_CORES=8
+step synth_recon         make synth-ldec_recon
+step synth_top           make synth-ldec_top
 signoff_step early_ldec_lane  signoff/ldec_lane.toml  --early build/ldec_lane/place.odb --out build/ci/so_lane_early
 signoff_step early_ldec_recon signoff/ldec_recon.toml --early build/ldec_recon/synth.v --out build/ci/so_recon_early
 signoff_step early_ldec_top   signoff/ldec_top.toml   --early build/ldec_top/synth.v   --out build/ci/so_top_early
+
+wait "$mutants_job"
+step mutants test "$(cat build/ci/mutants.rc 2>/dev/null)" = 0
+if [ "$(cat build/ci/mutants.rc 2>/dev/null)" != 0 ]; then
+    tail -15 build/ci/mutants.log | sed 's/^/      /'
+fi
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

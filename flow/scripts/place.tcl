@@ -18,6 +18,26 @@ set density [dict get {ldec_lane 0.62 ldec_recon 0.66 ldec_top 0.60} $level]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
+# Edge reset register
+# ----------------------------------------------------------------------------
+
+# The placer left the reconstruction unit's reset register 280 ps of wire
+# from the unit's rst_n pin, whose budget is a clock-to-output and a short
+# wire. Its cells go just below the pin before legalization.
+if {$level eq "ldec_top"} {
+    set block     [ord::get_db_block]
+    set reset_pin [[$block findInst u_recon] findITerm rst_n]
+    set pin_box   [$reset_pin getBBox]
+    set reset_x   [$pin_box xMin]
+    set reset_y   [expr {[$pin_box yMin] - [ord::microns_to_dbu 3.0]}]
+    foreach inst [$block getInsts] {
+        if {[string match "u_recon_reset/*" [$inst getName]]} {
+            $inst setLocation $reset_x $reset_y
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 
