@@ -144,7 +144,7 @@ $(addprefix metrics-,$(LEVELS)): metrics-%:
 # Verification
 # ----------------------------------------------------------------------------
 
-PYTHON ?= python3
+PYTHON ?= /usr/bin/python3
 
 .PHONY: model cases reset-x bench ci
 model:

@@ -182,8 +182,7 @@ after ``cfg_rst_n`` rises                      synchronizer releases and the
                                                previous handshake has ended; then
                                                served normally.
 Beat offered in the first ``clk`` cycle after  Not accepted until the port's
-``rst_n`` rises                                ``ready`` rises, 3 to 4 cycles
-                                               later.
+``rst_n`` rises                                ``ready`` rises (section 4.3).
 =============================================  =================================
 
 4. Resets
@@ -227,6 +226,9 @@ Reset          Minimum     Reason
                            the bridge's own registers, with margin for phase.
 =============  ==========  =====================================================
 
-After ``rst_n`` rises, the ports of the core domain become ready within 4
-``clk`` cycles. After ``cfg_rst_n`` rises, the register port takes a request
+After ``rst_n`` rises, every core-domain ``valid`` and ``ready`` output stays
+0 up to and including the third rising edge of ``clk`` at which ``rst_n`` is
+high: two synchronizer stages and the edge reset register. ``hyp_ready`` and
+``wgt_ready`` rise just after that edge, or one edge later when the release
+meets an edge. After ``cfg_rst_n`` rises, the register port takes a request
 within 4 ``cfg_clk`` cycles when no core-domain handshake is open.

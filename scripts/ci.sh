@@ -6,6 +6,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+python="${PYTHON:-/usr/bin/python3}"
 passed=0
 failed=0
 failures=()
@@ -36,8 +37,8 @@ signoff_step() {
 
 # Specification, model and reset behaviour
 step lock                signoff lock
-step model               python3 model/ldec_model.py --self-test
-step cases               python3 model/ldec_model.py tests/cases/base tests/cases/overflow tests/cases/table
+step model               "$python" model/ldec_model.py --self-test
+step cases               "$python" model/ldec_model.py tests/cases/base tests/cases/overflow tests/cases/table
 step reset_x             scripts/reset_x_check.sh rtl build/ci/reset_x
 
 # Function at every level

@@ -65,7 +65,9 @@ module ldec_tb_monitor (
         if (armed && !rst_n && outputs() != '0)
             fail($sformatf("valid/ready outputs %b (hyp_ready wgt_ready ent_idx_valid ent_sym_ready lat_valid) high at a clk edge while rst_n is asserted",
                            outputs()));
-        if (armed && rst_n && edges_since_release <= 2 && outputs() != '0)
+        // The two synchronizer stages and the edge reset register hold every
+        // output low up to and including the third edge after the release
+        if (armed && rst_n && edges_since_release <= 3 && outputs() != '0)
             fail($sformatf("valid/ready outputs %b (hyp_ready wgt_ready ent_idx_valid ent_sym_ready lat_valid) high at clk edge %0d after rst_n rose",
                            outputs(), edges_since_release));
 

@@ -8,6 +8,11 @@ read_db $build/pdn.odb
 read_sdc $::env(FUNC_SDC)
 set_flow_layers
 
+# The functional SDC holds the scan controls at 0, which would leave their
+# nets to thousands of scan flops unbuffered. The flow frees them, so that
+# repair buffers them; sign-off holds them in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
