@@ -141,6 +141,16 @@ $(addprefix metrics-,$(LEVELS)): metrics-%:
 	    $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/cell_metrics.tcl
 
 # ----------------------------------------------------------------------------
+# Layout pictures for runs/ (small copies of each placed level's picture)
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+pictures:
+	convert $(BUILD)/ldec_lane/ldec_lane.png -resize 500x -colors 64 runs/ldec_lane_place.png
+	convert $(BUILD)/ldec_recon/ldec_recon.png -resize x400 -colors 64 runs/ldec_recon_place.png
+	convert $(BUILD)/ldec_top/ldec_top.png -resize 800x -colors 32 runs/ldec_top_place.png
+
+# ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
 

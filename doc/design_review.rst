@@ -40,7 +40,7 @@ DR-4   serious   At ``LANE_CIN`` 6 or 7 a head output needs 3     Head weights p
 DR-5   serious   A core reset alone with index beats              ``rst_n`` also resets the entropy decoder;       Bench: core reset with 1, 10 and 16 index        pass (B2)
                  outstanding pairs every later symbol with the    ``ent_sym_ready`` also needs an outstanding      beats outstanding, then a full tile; a stray
                  wrong index.                                     index.                                           symbol after reset is refused.
-DR-6   serious   Synchronous-reset ``ready`` flops stay high      Every ``valid`` and ``ready`` output is gated    Bench assertion on every port; four-state        pass (B2, X1)
+DR-6   serious   Synchronous-reset ``ready`` flops stay high      Every ``valid`` and ``ready`` output is gated    Bench assertion on every port; four-state        pass (B3, X1)
                  until the reset edge, so a beat is handed over   by its domain's synchronized reset.              reset simulation.
                  and dropped.
 DR-7   serious   The slice-0 worst case (576 x 16,384) exceeds    Accumulators wrap modulo 2^24, in the            Bench case ``overflow`` (all weights and         pass (B2) [1]
@@ -52,7 +52,7 @@ DR-8   serious   A 16-beat symbol burst at a slice start blocks   A losing read 
 DR-9   serious   A register write during a core reset either      The bridge holds ``reg_ack`` low while it sees   Bench: access during each reset, in the first    pass (B2)
                  acknowledges an access that never happens or     the core in reset and completes the access       cycle after each reset, and resets at minimum
                  leaves the master waiting.                       afterwards; holding registers not reset.         length in each cycle of a transfer.
-DR-10  serious   SRAM output into the multipliers in one stage    The weight word is registered after the SRAM.    Placed timing of the lane at the slow corner.    pass (P3)
+DR-10  serious   SRAM output into the multipliers in one stage    The weight word is registered after the SRAM.    Placed timing of the lane at the slow corner.    pass (P4)
                  leaves about 560 ps for fan-out and an 8x8
                  multiply.
 DR-11  minor     The hyperprior buffer holds one tile; an early   ``hyp_ready`` rises only after the tile's last   Bench: two tiles back to back with a prompt      pass (B2) [2]
@@ -62,7 +62,7 @@ DR-12  minor     A decoder that needs 15 indices of lookahead     Symbol ``k`` m
 DR-13  minor     The entropy pin-to-flop time is 296 ps at 1.08   Figures restated; partition clock pins           Flat timing over the routed levels at both       open
                  GHz and 285 ps at 1.12 GHz, before the           advanced by their views' insertion delay.        clock rates.
                  partition's own clock latency.
-DR-14  minor     North ports cannot cross the lanes on M6,        North pins on M7.                                Floorplan check in CI (pin sides and layers).    pass (P3)
+DR-14  minor     North ports cannot cross the lanes on M6,        North pins on M7.                                Floorplan check in CI (pin sides and layers).    pass (P4)
                  which carries the supply straps.
 DR-15  minor     SRAM hold buffers and scan-shift hold add        SRAM pin channels and block sizes reset from     Cell count and utilization after the first       recorded (P1)
                  cells that the estimates leave out.              the first placement.                             placement, recorded in the run records.
@@ -118,7 +118,7 @@ IR-1   serious   Slice 3 is written into ``S6`` and ``S7`` but    Latents leave 
                  never read, since no slice follows it. The two   channel pair is read back from ``S(2s)`` and     synthesis keeps all 12 top SRAMs; the mutant
                  SRAMs serve no function, and synthesis removes   ``S(2s+1)`` into the latents-out FIFO            run on the RTL as Yosys reads it.
                  them.                                            (design specification, section 3.6).
-IR-2   serious   The ``valid`` and ``ready`` outputs were gated   A reset register with asynchronous clear at      Placed timing of the entropy, north and south    pass (B2, P3)
+IR-2   serious   The ``valid`` and ``ready`` outputs were gated   A reset register with asynchronous clear at      Placed timing of the entropy, north and south    pass (B2, P4)
                  by one synchronized reset at the west edge;      each edge gates its outputs and feeds the        ports; bench reset assertions.
                  its release path crosses the die into the        reconstruction unit's reset.
                  65% output budget of the east ports.

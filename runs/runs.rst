@@ -25,10 +25,17 @@ P1    f3298e1   top         placement   -118.3    -318.2    \-      0.10      \-
 P2    f66b0af   recon       placement   -98.1     -183.1    \-      0.10      \-     8,869       33,888
 P3    663617c   recon       placement   +17.6     0         \-      0.10      \-     8,869       33,846
 P3    663617c   lane        placement   -24.8     -236.4    \-      0.10      \-     14,375      41,389
+P4    \-        lane        placement   -6.2      -51.5     \-      0.10      \-     14,375      41,872
+P4    \-        recon       placement   +23.3     0         \-      0.10      \-     8,869       34,214
+P4    \-        top         placement   -22.0     -80.2     \-      0.10      \-     214,421     28,582
 ====  ========  ==========  ==========  ========  ========  ======  ========  =====  ==========  ========
 
-The records ``first_placement.rst`` and ``recon_reset_path.rst`` give the
-causes and fixes behind these figures.
+The records ``first_placement.rst``, ``recon_reset_path.rst`` and
+``scan_enable_and_edge_reset.rst`` give the causes and fixes behind these
+figures. Run P4 is the flow of the commit that adds this table row, with
+the RTL of commit 19dc3f1; every level is within 5% of the period (-46 ps).
+Its SLVT shares are 11.9% (lane), 27.2% (recon) and 13.3% (top), and its
+utilizations 53.4%, 59.0% and 42.3% (``make metrics``).
 
 2. Function runs
 ================
@@ -43,19 +50,22 @@ B1    f3298e1   ``signoff run ... --only design,bench``          10 of 10 runs p
 B2    ac0db83   ``signoff run ... --only design,bench``          10 of 10 runs pass, tile_cycles 571,750,
                                                                  symbol_write_latency 5, lane_macs 32
 M1    ac0db83   ``signoff run ... --only mutants`` (top)         pass; survivors 26, 32 and 94 (section 3)
+B3    19dc3f1   ``signoff run ... --only design,bench``          10 of 10 runs pass with the tighter reset check
+M2    19dc3f1   ``signoff run ... --only mutants`` (top)         pass; survivors 32 and 94 (26 now caught)
 X1    9e79709   ``scripts/reset_x_check.sh``                     PASS: no control output unknown after reset
 ====  ========  ===============================================  =================================================
 
 3. Surviving mutants
 ====================
 
-Run M1 caught enough mutants for both bars, and three survived. Each stays
-listed until a better test catches it.
+Run M1 caught enough mutants for both bars, and three survived. The bench
+then gained a check of the reset release timing, and run M2 caught mutant
+26. The other two stay listed until a better test catches them.
 
-* 26: the first stage of the core reset synchronizer loses its reset, so
-  the core leaves reset one edge earlier. The bench checks that the ports
-  stay low for two edges after the release and are up by the fifth, which
-  both timings meet.
+* 26 (caught in M2): the first stage of the core reset synchronizer loses
+  its reset, so the core leaves reset one edge earlier. The bench checked
+  only that the ports stayed low for two edges; it now checks three, as the
+  interface specification states.
 * 32: one carry term of one scale comparator (element 2, threshold 40) is
   stuck at 0. No case puts a scale against that threshold with the low-byte
   pattern that the term decides.

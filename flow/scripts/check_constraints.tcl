@@ -31,14 +31,14 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set setup_log [sta::redirect_string_end]
 
-# Scan inputs stay open until the chains are stitched, so they are counted
-# apart and do not fail this check.
+# Scan inputs stay open, and scan outputs are tied off, until the chains are
+# stitched, so they are counted apart and do not fail this check.
 set open_scan_inputs 0
 foreach line [split $setup_log "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
         continue
     }
-    if {[string match */SI $endpoint]} {
+    if {[string match */SI $endpoint] || [string match scan_out* $endpoint]} {
         incr open_scan_inputs
         continue
     }
@@ -46,7 +46,7 @@ foreach line [split $setup_log "\n"] {
     incr failures
 }
 
-puts "check_constraints: $level, $open_scan_inputs scan inputs not yet stitched"
+puts "check_constraints: $level, $open_scan_inputs scan pins not yet stitched"
 if {$failures > 0} {
     puts "check_constraints: FAIL $level ($failures)"
     exit 1

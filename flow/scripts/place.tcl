@@ -28,7 +28,8 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # The placer left the reconstruction unit's reset register 280 ps of wire
 # from the unit's rst_n pin, whose budget is a clock-to-output and a short
-# wire. Its cells go just below the pin before legalization.
+# wire. Its cells move just below the pin, and the buffers that global
+# placement put on the old route into the unit are taken out again.
 if {$level eq "ldec_top"} {
     set block     [ord::get_db_block]
     set reset_pin [[$block findInst u_recon] findITerm rst_n]
@@ -39,6 +40,33 @@ if {$level eq "ldec_top"} {
         if {[string match "u_recon_reset/*" [$inst getName]]} {
             $inst setLocation $reset_x $reset_y
         }
+    }
+
+    set route_buffers {}
+    set net [$reset_pin getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+            break
+        }
+        lappend route_buffers [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+    # remove_buffers with no instance takes out every buffer, so the count is
+    # checked afterwards.
+    set before [llength [$block getInsts]]
+    if {[llength $route_buffers] > 0} {
+        remove_buffers {*}$route_buffers
+    }
+    set removed [expr {$before - [llength [$block getInsts]]}]
+    puts "place: $removed buffers taken off the reset route into u_recon"
+    if {$removed > [llength $route_buffers]} {
+        error "place: removed $removed buffers, expected [llength $route_buffers]"
     }
 }
 
