@@ -52,6 +52,9 @@ B2    ac0db83   ``signoff run ... --only design,bench``          10 of 10 runs p
 M1    ac0db83   ``signoff run ... --only mutants`` (top)         pass; survivors 26, 32 and 94 (section 3)
 B3    19dc3f1   ``signoff run ... --only design,bench``          10 of 10 runs pass with the tighter reset check
 M2    19dc3f1   ``signoff run ... --only mutants`` (top)         pass; survivors 32 and 94 (26 now caught)
+C1    4edf8f3   ``.ci/run`` in a fresh clone, empty ``HOME``     17 passed, 0 failed in about 19 minutes; mutants
+                                                                 29 of 30 and 19 of 20; the lane placed again at
+                                                                 -6.2 ps and 11.9% SLVT, as in P4
 X1    9e79709   ``scripts/reset_x_check.sh``                     PASS: no control output unknown after reset
 ====  ========  ===============================================  =================================================
 

@@ -67,9 +67,11 @@ signoff_step early_ldec_top   signoff/ldec_top.toml   --early build/ldec_top/syn
 
 wait "$mutants_job"
 step mutants test "$(cat build/ci/mutants.rc 2>/dev/null)" = 0
-if [ "$(cat build/ci/mutants.rc 2>/dev/null)" != 0 ]; then
-    tail -15 build/ci/mutants.log | sed 's/^/      /'
-fi
+"$python" -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+for item in report["checks"]["mutants"]["items"]:
+    print("      mutants " + item["name"] + ": " + item["text"])' build/ci/so_mutants/report.json \
+    || echo "      mutants: no report"
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

@@ -51,7 +51,7 @@ it uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
+| `make ci` | the checks of every landing (the test command; `.ci/run` calls it; about 20 minutes) |
 | `make place` | synthesis, floorplan, power grid and placement of every level |
 | `make abstract` | LEF and Liberty views of the placed lane and reconstruction unit |
 | `make check-floorplan`, `make metrics` | floorplan targets, SLVT share and utilization |
@@ -91,7 +91,5 @@ rerun when the content of their inputs changes.
 - The top misses by 22 ps at placement on `hyp_valid`, which enters logic
   before its first flop.
 - Two mutants survive (`runs/runs.rst`, section 3).
-- CI takes about 45 minutes, above its 20-minute aim: the lane flow and the
-  mutant run dominate.
 - No clock tree, routing, GDS, IR or full sign-off run yet; the scan chains
   are swapped in but not stitched.
