@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
 # ----------------------------------------------------------------------------
-# Pin helpers
+# Pin placement procedures
 # ----------------------------------------------------------------------------
 
 # Port names matching the patterns, in bit order
