@@ -46,6 +46,7 @@
       "rtl/ldec_weight_dealer.sv",
       "rtl/ldec_window_fetch.sv",
       "tb/ldec_tb_pkg.sv",
+      "tb/ldec_tb_reference.sv",
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeram_256x128.v",
       "tb/ldec_tb_hyp_source.sv",

@@ -60,6 +60,7 @@
     "top": "ldec_tb",
     "files": [
       "tb/ldec_tb_pkg.sv",
+      "tb/ldec_tb_reference.sv",
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeram_256x128.v",
       "tb/ldec_tb_hyp_source.sv",

@@ -2,7 +2,7 @@
 # ldec_top.toml : top level sign-off configuration
 # ============================================================================
 
-include = "signoff/ldec_top.limits.toml"
+include = ["signoff/ldec_top.limits.toml", "signoff/ldec_top.coverage.toml"]
 design  = "designs/ldec_top.json"
 
 [files]

@@ -606,18 +606,131 @@ module ldec_tb;
     // Table: every index, slowest symbol returns, stalls on every port
     // ------------------------------------------------------------------------
 
+    localparam int TABLE_ROWS    = 6;
+    localparam int ROUND_ENTRIES = 16;
+
+    logic [15:0] table_entries [64];
+    logic [31:0] beat_mean_word [64 * TABLE_ROWS];
+
+    // A requantization word whose results are 2^change times larger, set
+    // through the shift field first and the multiplier where that runs out
+    function automatic logic [31:0] rescaled(logic [31:0] word, int change);
+        int multiplier = int'(word[15:0]);
+        int shift      = int'(word[20:16]) - change;
+        while (shift < 0) begin
+            multiplier = (multiplier >= 32768) ? 65535 : 2 * multiplier;
+            shift++;
+        end
+        while (shift > 31) begin
+            multiplier = multiplier / 2;
+            shift--;
+        end
+        return {11'h0, 5'(shift), 16'(multiplier)};
+    endfunction
+
+    // Entries at, just around and bit-wise near the scales to come, and some
+    // anywhere in the 16-bit range
+    function automatic logic [15:0] table_value(int upcoming [128]);
+        int near       = upcoming[$urandom_range(127)];
+        int bit_number = int'($urandom_range(15));
+        int offset     = int'($urandom_range(5)) - 3;
+        int sign       = ($urandom_range(1) == 1) ? 1 : -1;
+        case ($urandom_range(7))
+            0, 1, 2, 3: return 16'(ldec_tb_reference::saturate(near + offset, 0, 65535));
+            4:          return 16'(near) ^ (16'd1 << bit_number);
+            5:          return 16'(ldec_tb_reference::saturate(near + sign * (1 << bit_number), 0, 65535));
+            6:          return 16'($urandom);
+            default:    return (16'd1 << bit_number) - 16'($urandom_range(1));
+        endcase
+    endfunction
+
+    // The entropy decoder holds its symbols until all 16 credits are taken,
+    // so no element is between the gather unit and the index FIFO. The scale
+    // table and the slice-0 mean and scale registers are rewritten there, and
+    // every later beat is checked against the reference with the new values.
+    task automatic table_round(int round);
+        int          first;
+        int          returned;
+        int          start = cycle;
+        int          upcoming [128];
+        logic [31:0] mean_word;
+        logic [31:0] scale_word;
+
+        u_ent.mode = u_ent.HOLD;
+        while (u_ent.pending.size() < MAX_PENDING) begin
+            @(posedge clk);
+            if (cycle - start > 20_000) begin
+                fail($sformatf("table round %0d: %0d of %0d index beats outstanding", round,
+                               u_ent.pending.size(), MAX_PENDING));
+                finish_run();
+            end
+        end
+        first    = u_ent.next_index;
+        returned = u_ent.returned;
+
+        // Means raised 256 times in odd rounds, scales lowered 32 or 1024 times
+        mean_word  = rescaled(headrq[0], (round % 2 == 1) ? 8 : 0);
+        scale_word = rescaled(headrq[1], -5 * (round % 3));
+        u_reg.write_register(headrq_addr(0), mean_word);
+        u_reg.write_register(headrq_addr(1), scale_word);
+        headrq_value[0] = mean_word;
+        headrq_value[1] = scale_word;
+
+        for (int i = 0; i < 128; i++)
+            upcoming[i] = ldec_tb_reference::saturate(
+                ldec_tb_reference::head_value(first + i / 8, i % 8, 1, scale_word), 0, 32767);
+        for (int k = 0; k < ROUND_ENTRIES; k++) begin
+            int entry = (ROUND_ENTRIES * round + k) % 64;
+            table_entries[entry] = table_value(upcoming);
+            scale_value[entry]   = {16'h0, table_entries[entry]};
+            u_reg.write_register(scale_addr(entry), scale_value[entry]);
+        end
+        ldec_tb_reference::expect_from(first, table_entries, mean_word, scale_word, headrq[2]);
+        for (int n = first; n < 64 * TABLE_ROWS; n++)
+            beat_mean_word[n] = mean_word;
+
+        u_ent.mode = u_ent.FAST;
+        wait_until(u_ent.returned, returned + MAX_PENDING, 20_000, "symbol beats after a table round");
+    endtask
+
+    // The weight stream starts only once the tile has, so the first block
+    // waits for its words. From row 2 on, table rounds follow each other.
     task automatic test_table();
+        int mismatches;
+        int rounds    = 0;
+        int saturated = 0;
+
         load_case("table");
-        most_cycles = 150_000;
+        most_cycles = 250_000;
+        ldec_tb_reference::compute_heads();
+        mismatches = ldec_tb_reference::case_mismatches();
+        check(mismatches == 0, $sformatf("the reference disagrees with %s in %0d words", folder, mismatches));
+        table_entries  = scale_table;
+        beat_mean_word = '{default: headrq[0]};
+
         first_reset();
         check_id();
         program_registers(1'b0, 1'b1);
         set_enable(1'b1);
         u_ent.mode = u_ent.SLOW;
-        set_stalls(20, 10, 20, 30);
+        set_stalls(20, 100, 20, 30);
         start_streams(1);
-        expect_rows(0, 4);
-        wait_expected(120_000, "index and latents beats of rows 0 to 3");
+        wait_until(u_hyp.accepted, HYP_BEATS, 20_000, "hyperprior beats of the tile");
+        clocks(200);
+        u_wgt.stall_pct = 10;
+
+        expect_rows(0, TABLE_ROWS);
+        wait_until(u_ent.next_index, 128, 60_000, "index beats of rows 0 and 1");
+        while (u_ent.next_index < 64 * TABLE_ROWS - 2 * MAX_PENDING) begin
+            table_round(rounds);
+            rounds++;
+        end
+        u_ent.mode = u_ent.SLOW;
+        wait_expected(40_000, $sformatf("index and latents beats of rows 0 to %0d", TABLE_ROWS - 1));
+        check_registers("after the table rounds");
+        for (int n = 0; n < 64 * TABLE_ROWS; n++)
+            saturated += ldec_tb_reference::saturated_pendings(n, beat_mean_word[n], headrq[2]);
+        $display("run %s: %0d table rounds, %0d elements with a saturated pending value", test, rounds, saturated);
     endtask
 
     // ------------------------------------------------------------------------

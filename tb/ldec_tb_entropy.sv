@@ -224,13 +224,15 @@ module ldec_tb_entropy (
                 ent_sym_valid <= 1'b0;
             end
 
-            // Index ready, held low from the first index beat of chosen rows
+            // Index ready, held low from the first index beat of chosen rows.
+            // The hold counts from that beat's offer, not from the transfer
+            // of the beat before it.
             if (hold_left > 0) begin
                 hold_left--;
                 ent_idx_ready <= 1'b0;
             end else if (next_index % 64 == 0 && held_row != next_index / 64
                          && idx_hold_rows[(next_index % ELEM_BEATS) / 64]) begin
-                if (ent_idx_valid) begin
+                if (ent_idx_valid && !idx_taken) begin
                     held_row  = next_index / 64;
                     hold_left = idx_hold_cycles - 1;
                 end
