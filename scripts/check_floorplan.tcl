@@ -342,6 +342,260 @@ expect {[regexp {set_routing_layers -signal M2-\$top_layer -clock M4-\$top_layer
     "flow settings bound signal and clock routing by the level's top layer"
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chain, scan input, scan output, clock port or partition instance
+set chain_rules {
+    ldec_lane  {{0 scan_in    scan_out    clk}}
+    ldec_recon {{0 scan_in    scan_out    clk}}
+    ldec_top   {{0 scan_in[0] scan_out[0] clk}
+                {1 scan_in[1] scan_out[1] cfg_clk}
+                {2 scan_in[2] scan_out[2] u_recon}
+                {3 scan_in[3] scan_out[3] u_lane0}
+                {4 scan_in[4] scan_out[4] u_lane1}
+                {5 scan_in[5] scan_out[5] u_lane2}
+                {6 scan_in[6] scan_out[6] u_lane3}}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+    return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+# Clock port and edge of a flop, through buffers, inverters and clock gates
+proc clock_root {inst} {
+    set falling [regexp {^(SDFL|DFFL)} [[$inst getMaster] getName]]
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return "[[lindex $ports 0] getName] [expr {$falling ? "fall" : "rise"}]"
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set net [[$gate findITerm CLK] getNet]
+        } elseif {[is_buffer $gate]} {
+            set net [[$gate findITerm A] getNet]
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
+            set falling [expr {!$falling}]
+            set net [[$gate findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return "none"
+}
+
+# Flop that drives D through buffers and inverters only, if any
+proc data_source {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set source [$driver getInst]
+        if {[regexp {^(BUF|HB|INV)} [[$source getMaster] getName]]} {
+            set net [[$source findITerm A] getNet]
+            continue
+        }
+        if {[is_flop $source]} {
+            return $source
+        }
+        break
+    }
+    return ""
+}
+
+# Scan loads of a net, through buffers: SI pins, partition scan inputs and
+# output ports
+proc scan_loads {net} {
+    set loads {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend loads [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[is_buffer $inst]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend pending $next
+                }
+            } elseif {$pin eq "SI" && [regexp {^SDF} [[$inst getMaster] getName]]} {
+                lappend loads [list flop $inst]
+            } elseif {$pin eq "scan_in" && [[$inst getMaster] getType] eq "BLOCK"} {
+                lappend loads [list partition $inst]
+            }
+        }
+    }
+    return $loads
+}
+
+set scan_flops {}
+set plain_flops {}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master]} {
+        lappend scan_flops $inst
+    } elseif {[regexp {^DFF} $master]} {
+        lappend plain_flops $inst
+    }
+}
+set clock_of {}
+foreach inst [concat $scan_flops $plain_flops] {
+    dict set clock_of $inst [clock_root $inst]
+}
+set first_stages {}
+foreach inst [concat $scan_flops $plain_flops] {
+    set source [data_source $inst]
+    if {$source ne "" && [lindex [dict get $clock_of $source] 0] ne [lindex [dict get $clock_of $inst] 0]} {
+        dict set first_stages $inst [$source getName]
+    }
+}
+
+set on_chain {}
+set traced {}
+foreach rule [dict get $chain_rules $level] {
+    lassign $rule chain input output domain
+    set problems {}
+    set order {}
+    set input_port [$block findBTerm $input]
+    if {$input_port eq "NULL" || [$input_port getNet] eq "NULL"} {
+        expect {0} "chain $chain: no port $input"
+        continue
+    }
+    set net [$input_port getNet]
+    set reached ""
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            set last [expr {[llength $order] ? [[lindex $order end] getName] : $input}]
+            lappend problems "[llength $loads] scan loads after $last"
+            break
+        }
+        lassign [lindex $loads 0] kind target
+        if {$kind eq "port"} {
+            set reached $target
+            break
+        }
+        if {$kind eq "partition"} {
+            if {[$target getName] ne $domain} {
+                lappend problems "enters [$target getName], not $domain"
+                break
+            }
+            lappend order $target
+            set net [[$target findITerm scan_out] getNet]
+            if {$net eq "NULL"} {
+                lappend problems "[$target getName]/scan_out unconnected"
+                break
+            }
+            continue
+        }
+        if {[dict exists $on_chain $target]} {
+            lappend problems "[$target getName] met twice"
+            break
+        }
+        dict set on_chain $target $chain
+        lappend order $target
+        set net [[$target findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend problems "[$target getName]/QN unconnected"
+            break
+        }
+    }
+    expect {[llength $problems] == 0 && $reached eq $output} \
+        "chain $chain runs from $input to $output through SI and QN[expr {[llength $problems] ? ": [lrange $problems 0 2]" : ", reached '$reached'"}]"
+
+    if {[string match u_* $domain]} {
+        expect {[llength $order] == 1} "chain $chain passes through $domain alone"
+        dict set traced $chain [list $input $output $domain 0]
+        continue
+    }
+
+    set clocks {}
+    set synchronizers {}
+    foreach inst $order {
+        dict incr clocks [dict get $clock_of $inst]
+        if {[dict exists $first_stages $inst]} {
+            lappend synchronizers "[$inst getName] from [dict get $first_stages $inst]"
+        }
+    }
+    expect {[dict keys $clocks] eq [list "$domain rise"]} \
+        "chain $chain: [llength $order] flops, clocks [dict keys $clocks] (want $domain rise)"
+    expect {[llength $synchronizers] == 0} \
+        "chain $chain holds no synchronizer first stage[expr {[llength $synchronizers] ? ": [lrange $synchronizers 0 2]" : ""}]"
+    dict set traced $chain [list $input $output $domain [llength $order]]
+}
+
+set stray {}
+foreach inst $scan_flops {
+    if {![dict exists $on_chain $inst]} {
+        lappend stray [$inst getName]
+    }
+}
+expect {[llength $stray] == 0} \
+    "every one of [llength $scan_flops] scan flops on a chain[expr {[llength $stray] ? ": [llength $stray] not, [lrange $stray 0 2]" : ""}]"
+
+# Plain flops: reset synchronizers (asynchronous clear) and synchronizer
+# first stages only
+set unscanned {}
+foreach inst $plain_flops {
+    if {![regexp {^DFFASR} [[$inst getMaster] getName]] && ![dict exists $first_stages $inst]} {
+        lappend unscanned [$inst getName]
+    }
+}
+expect {[llength $unscanned] == 0} \
+    "[llength $plain_flops] plain flops, each with an asynchronous clear or a synchronizer first stage[expr {[llength $unscanned] ? ": [lrange $unscanned 0 2]" : ""}]"
+
+# The chain list beside the database, which the shift simulation reads
+set chain_list [file join [file dirname $odb] scan_chains.txt]
+if {![file exists $chain_list]} {
+    expect {0} "chain list $chain_list present"
+} else {
+    set source [open $chain_list]
+    set listed {}
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)} $line -> chain input output clock length]} {
+            dict set listed $chain [list $input $output $clock $length]
+        }
+    }
+    close $source
+    dict for {chain entry} $traced {
+        lassign $entry input output domain length
+        set want [list $input $output $domain $length]
+        if {[string match u_* $domain]} {
+            set want [list $input $output clk]
+            set entry_listed [expr {[dict exists $listed $chain] ? [lrange [dict get $listed $chain] 0 2] : "none"}]
+        } else {
+            set entry_listed [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : "none"}]
+        }
+        expect {$entry_listed eq $want} "chain $chain listed as '[join $entry_listed]' (traced '[join $want]')"
+    }
+    expect {[dict size $listed] == [dict size $traced]} "[dict size $listed] chains listed, [dict size $traced] traced"
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

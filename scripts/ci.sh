@@ -48,8 +48,11 @@ for level in ldec_top ldec_lane ldec_recon; do
 done
 
 # Mutants take longest, so they run beside the flow steps below
-( signoff run -j 4 signoff/ldec_top.toml --only mutants --out build/ci/so_mutants \
-      > build/ci/mutants.log 2>&1; echo $? > build/ci/mutants.rc ) &
+( for level in ldec_top ldec_lane ldec_recon; do
+      signoff run -j 4 signoff/${level}.toml --only mutants --out build/ci/so_mutants_${level} \
+          > build/ci/mutants_${level}.log 2>&1
+      echo $? > build/ci/mutants_${level}.rc
+  done ) &
 mutants_job=$!
 
 # Lane flow through placement, and its floorplan and scan targets
@@ -57,6 +60,8 @@ step flow_lane           make place-ldec_lane
 step constraints_lane    make check-constraints-ldec_lane
 step floorplan_lane      make check-floorplan-ldec_lane
 step metrics_lane        make metrics-ldec_lane
+step scan_lane           make scan-check-ldec_lane SCAN_NETLIST=build/ldec_lane/place.odb
+step scan_self_test_lane make scan-self-test-ldec_lane SCAN_NETLIST=build/ldec_lane/place.odb
 
 # Constraints and taps of every level
 step synth_recon         make synth-ldec_recon
@@ -66,13 +71,14 @@ signoff_step early_ldec_recon signoff/ldec_recon.toml --early build/ldec_recon/s
 signoff_step early_ldec_top   signoff/ldec_top.toml   --early build/ldec_top/synth.v   --out build/ci/so_top_early
 
 wait "$mutants_job"
-step mutants test "$(cat build/ci/mutants.rc 2>/dev/null)" = 0
-"$python" -c 'import json, sys
+for level in ldec_top ldec_lane ldec_recon; do
+    step "mutants_${level}" test "$(cat build/ci/mutants_${level}.rc 2>/dev/null)" = 0
+    "$python" -c 'import json, sys
 report = json.load(open(sys.argv[1]))
 for item in report["checks"]["mutants"]["items"]:
-    print("      mutants " + item["name"] + ": " + item["text"])' build/ci/so_mutants/report.json \
-    || echo "      mutants: no report"
-
+    print("      mutants " + sys.argv[2] + " " + item["name"] + ": " + item["text"])' \
+        build/ci/so_mutants_${level}/report.json ${level} || echo "      mutants ${level}: no report"
+done
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

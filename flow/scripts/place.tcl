@@ -23,6 +23,14 @@ set density [dict get {ldec_lane 0.62 ldec_recon 0.66 ldec_top 0.60} $level]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Stitched by location once the flops have their global places, so that
+# repair buffers the chains with everything else
+source $::env(LDEC_ROOT)/flow/scripts/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Edge reset register
 # ----------------------------------------------------------------------------
 
