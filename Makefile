@@ -8,20 +8,22 @@ SCRIPTS    := $(LDEC_ROOT)/flow/scripts
 FLOW_HOME  ?= /opt/orfs/flow
 OPENROAD   ?= openroad
 LEVELS     := ldec_lane ldec_recon ldec_top
-STAGES     := synth floorplan pdn place abstract
+STAGES     := synth floorplan pdn place cts groute droute finish gds abstract
 
 NUM_CORES  ?= 8
 CLK_PERIOD ?= 926
 SDC_DIR    ?= $(LDEC_ROOT)/constraints
 
-export LDEC_ROOT BUILD NUM_CORES CLK_PERIOD FLOW_HOME
+PYTHON_EXE ?= $(shell command -v python3)
+
+export LDEC_ROOT BUILD NUM_CORES CLK_PERIOD FLOW_HOME PYTHON_EXE
 
 # Platform list plus the 4x flop, which has no scan twin
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: all $(foreach stage,$(STAGES),$(stage) $(addprefix $(stage)-,$(LEVELS))) \
         check-floorplan $(addprefix check-floorplan-,$(LEVELS)) clean
-all: place
+all: gds abstract
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 
@@ -82,7 +84,9 @@ $(addprefix synth-,$(LEVELS)): synth-%:
 # ----------------------------------------------------------------------------
 
 BLOCK_VIEWS := $(foreach level,ldec_lane ldec_recon,$(BUILD)/$(level)/$(level).lef \
-                 $(BUILD)/$(level)/$(level)_slow.lib)
+                 $(foreach corner,slow typical fast,$(BUILD)/$(level)/$(level)_$(corner).lib))
+
+BLOCK_LATENCY := $(foreach level,ldec_lane ldec_recon,$(BUILD)/$(level)/$(level)_slow.latency)
 
 floorplan-ldec_top: abstract-ldec_lane abstract-ldec_recon
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: synth-%
@@ -96,13 +100,42 @@ $(addprefix pdn-,$(LEVELS)): pdn-%: floorplan-%
 
 $(addprefix place-,$(LEVELS)): place-%: pdn-%
 	$(call run_stage,$*,place,$(BUILD)/$*/pdn.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
-	    $(SCRIPTS)/place.tcl,$(FLOW_SETS),$(call or_run,$*,place.tcl))
+	    $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl \
+	    $(if $(filter ldec_top,$*),$(BUILD)/ldec_lane/scan_chains.txt $(BUILD)/ldec_recon/scan_chains.txt), \
+	    $(FLOW_SETS),$(call or_run,$*,place.tcl))
+
+# Hold is repaired at the fast corner too, so these stages load both
+$(addprefix cts-,$(LEVELS)): cts-%: place-%
+	$(call run_stage,$*,cts,$(BUILD)/$*/place.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
+	    $(SCRIPTS)/cts.tcl $(if $(filter ldec_top,$*),$(SCRIPTS)/cts_partitions.tcl $(BLOCK_LATENCY)),$(FLOW_SETS), \
+	    CORNERS="slow fast" $(call or_run,$*,cts.tcl))
+
+$(addprefix groute-,$(LEVELS)): groute-%: cts-%
+	$(call run_stage,$*,groute,$(BUILD)/$*/cts.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
+	    $(SCRIPTS)/groute.tcl,$(FLOW_SETS),CORNERS="slow fast" $(call or_run,$*,groute.tcl))
+
+$(addprefix droute-,$(LEVELS)): droute-%: groute-%
+	$(call run_stage,$*,droute,$(BUILD)/$*/groute.odb $(SETTINGS) $(SCRIPTS)/droute.tcl, \
+	    $(FLOW_SETS),$(call or_run,$*,droute.tcl))
+
+$(addprefix finish-,$(LEVELS)): finish-%: droute-%
+	$(call run_stage,$*,finish,$(BUILD)/$*/route.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
+	    $(SCRIPTS)/finish.tcl,$(FLOW_SETS),CORNERS="slow fast" $(call or_run,$*,finish.tcl))
+
+BLOCK_GDS := $(foreach level,ldec_lane ldec_recon,$(BUILD)/$(level)/final.gds)
+
+gds-ldec_top: gds-ldec_lane gds-ldec_recon
+$(addprefix gds-,$(LEVELS)): gds-%: finish-%
+	$(call run_stage,$*,gds,$(BUILD)/$*/final.def $(SCRIPTS)/stream.sh \
+	    $(if $(filter ldec_top,$*),$(BLOCK_GDS) $(BLOCK_VIEWS)),,$(SCRIPTS)/stream.sh $*)
 
 # One session a corner, so that each view keeps its own clock-to-output
-$(addprefix abstract-,ldec_lane ldec_recon): abstract-%: place-%
-	$(call run_stage,$*,abstract,$(BUILD)/$*/place.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
-	    $(SCRIPTS)/abstract.tcl,$(FLOW_SETS), \
-	    CORNER=slow $(call or_run,$*,abstract.tcl) && CORNER=fast $(call or_run,$*,abstract.tcl))
+$(addprefix abstract-,ldec_lane ldec_recon): abstract-%: finish-%
+	$(call run_stage,$*,abstract,$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef $(SDC_DIR)/$*_func.sdc \
+	    $(SETTINGS) $(SCRIPTS)/abstract.tcl,$(FLOW_SETS), \
+	    CORNER=slow $(call or_run,$*,abstract.tcl) && \
+	    CORNER=typical $(call or_run,$*,abstract.tcl) && \
+	    CORNER=fast $(call or_run,$*,abstract.tcl))
 abstract-ldec_top:
 	@echo "ldec_top is the top level and has no abstract"
 
@@ -113,6 +146,21 @@ abstract-ldec_top:
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
 	LEVEL=$* ODB=$(BUILD)/$*/place.odb $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# Netlist of the level, Verilog or database
+SCAN_NETLIST = $(BUILD)/$*/final.odb
+SCAN_BLOCKS  = LANE_NETLIST=$(BUILD)/ldec_lane/final.odb RECON_NETLIST=$(BUILD)/ldec_recon/final.odb
+
+.PHONY: scan-check $(addprefix scan-check-,$(LEVELS)) $(addprefix scan-self-test-,$(LEVELS))
+scan-check: $(addprefix scan-check-,$(LEVELS))
+$(addprefix scan-check-,$(LEVELS)): scan-check-%:
+	$(SCAN_BLOCKS) scripts/scan_shift_check.sh $* $(SCAN_NETLIST)
+$(addprefix scan-self-test-,$(LEVELS)): scan-self-test-%:
+	$(SCAN_BLOCKS) scripts/scan_shift_check.sh --self-test $* $(SCAN_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Constraint checks after placement
@@ -139,6 +187,23 @@ $(addprefix metrics-,$(LEVELS)): metrics-%:
 	LEVEL=$* ODB=$(BUILD)/$*/place.odb SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
 	    UTIL_MIN_PCT=$(word 1,$(UTIL_BAND_$*)) UTIL_MAX_PCT=$(word 2,$(UTIL_BAND_$*)) \
 	    $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/cell_metrics.tcl
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock metrics of the routed levels
+# ----------------------------------------------------------------------------
+
+STA ?= sta
+
+.PHONY: flat-timing clock-metrics $(addprefix clock-metrics-,$(LEVELS)) clock-metrics-flat
+flat-timing:
+	REPORT=$(LDEC_ROOT)/runs/flat_timing_$(CLK_PERIOD).rpt $(STA) -no_init -exit $(LDEC_ROOT)/scripts/flat_timing.tcl
+
+clock-metrics: $(addprefix clock-metrics-,$(LEVELS)) clock-metrics-flat
+$(addprefix clock-metrics-,$(LEVELS)): clock-metrics-%:
+	QT_QPA_PLATFORM=offscreen LEVEL=$* REPORT=$(LDEC_ROOT)/runs/clock_metrics_$*.rpt \
+	    $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/clock_metrics.tcl
+clock-metrics-flat:
+	LEVEL=flat REPORT=$(LDEC_ROOT)/runs/clock_metrics_flat.rpt $(STA) -no_init -exit $(LDEC_ROOT)/scripts/clock_metrics.tcl
 
 # ----------------------------------------------------------------------------
 # Layout pictures for runs/ (small copies of each placed level's picture)

@@ -1,10 +1,10 @@
 # ============================================================================
-# abstract.tcl : LEF and Liberty views of a placed block
+# abstract.tcl : LEF and Liberty views of a routed block
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build/place.odb
+read_db $build/final.odb
 
 # write_timing_model counts the clock port's driving cell into every arc,
 # which makes hold at the top look better than it is, so the view is timed
@@ -20,9 +20,16 @@ foreach line [split $text "\n"] {
 }
 close $copy
 
+set ::clock_tree_built 1
 read_sdc $view_sdc
 set_flow_layers
-estimate_parasitics -placement
+read_spef $build/final.spef
+set_propagated_clock [all_clocks]
+
+# The top's tree sets each partition's pin against this mean register latency
+set latency [open $build/${level}_$corner.latency w]
+puts $latency [format "%.1f" [mean_clock_arrival clk]]
+close $latency
 
 # One corner a session, so that each view keeps its own clock-to-output
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib

@@ -17,6 +17,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Global placement
 # ----------------------------------------------------------------------------
 
+# Scan outputs leave their tie cells before the timing graph is built
+set scan_phase release
+source $::env(LDEC_ROOT)/flow/scripts/scan_stitch.tcl
+
 # Cell density a little above the free area's share, so that the MAC array
 # and the window registers stay compact around their pins
 set density [dict get {ldec_lane 0.62 ldec_recon 0.66 ldec_top 0.60} $level]
@@ -28,6 +32,7 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # Stitched by location once the flops have their global places, so that
 # repair buffers the chains with everything else
+set scan_phase stitch
 source $::env(LDEC_ROOT)/flow/scripts/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------

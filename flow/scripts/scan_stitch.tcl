@@ -236,6 +236,16 @@ proc output_net {inst} {
     return $net
 }
 
+# The tie cells leave before global placement. Destroyed after it, they stay
+# in the timing graph that timing-driven placement built, and repair_design
+# crashed on the stale pins (recon level, segmentation fault).
+if {$scan_phase eq "release"} {
+    foreach plan $chain_plan {
+        release_output [$block findBTerm [lindex $plan 2]]
+    }
+    return
+}
+
 set report [open $build/scan_chains.txt w]
 puts $report "# chain  scan input  scan output  clock  length  partition"
 puts $report "# flops follow their chain line, from the scan input on"
@@ -255,7 +265,9 @@ foreach plan $chain_plan {
         set net [output_net $inst]
     }
     set output_port [$block findBTerm $output]
-    release_output $output_port
+    if {[$output_port getNet] ne "NULL"} {
+        error "scan_stitch: $output is still driven; release it before placement"
+    }
     $output_port connect $net
 
     puts $report "chain $chain $input $output $clock [llength $order]"

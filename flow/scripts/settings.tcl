@@ -30,7 +30,6 @@ set srams   [dict get {ldec_lane fakeram_256x64 ldec_recon {} ldec_top fakeram_2
 
 # The first threshold voltage gives the flops, taps and clock buffers
 set threshold_tags {L R SL}
-set process_tag    [dict get {slow SS fast FF} $corner]
 
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach tag $threshold_tags {
@@ -40,24 +39,41 @@ foreach sram $srams {
     lappend lef_files $platform/lef/$sram.lef
 }
 
-set lib_files {}
-foreach tag $threshold_tags {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        lappend lib_files $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${process_tag}_nldm_${date}.lib.gz
+proc liberty_files {corner} {
+    global platform threshold_tags srams level blocks
+    set process_tag [dict get {slow SS typical TT fast FF} $corner]
+    set files {}
+    foreach tag $threshold_tags {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${process_tag}_nldm_${date}.lib.gz
+        }
+        lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_${process_tag}_nldm_220123.lib
     }
-    lappend lib_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_${process_tag}_nldm_220123.lib
-}
-foreach sram $srams {
-    lappend lib_files $platform/lib/NLDM/$sram.lib
-}
-if {$level eq "ldec_top"} {
-    foreach block $blocks {
-        lappend lib_files $::env(BUILD)/$block/${block}_$corner.lib
+    foreach sram $srams {
+        lappend files $platform/lib/NLDM/$sram.lib
     }
+    if {$level eq "ldec_top"} {
+        foreach block $blocks {
+            lappend files $::env(BUILD)/$block/${block}_$corner.lib
+        }
+    }
+    return $files
 }
 
-foreach lib $lib_files {
-    read_liberty $lib
+# Stages that repair hold load the slow and the fast corner together
+# (CORNERS="slow fast"); the others load one.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach each $corners {
+        foreach lib [liberty_files $each] {
+            read_liberty -corner $each $lib
+        }
+    }
+} else {
+    foreach lib [liberty_files $corners] {
+        read_liberty $lib
+    }
 }
 
 proc read_physical_libraries {} {
@@ -135,4 +151,22 @@ proc snap {value grid} {
 
 proc snap_up {value grid} {
     return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Worst slack of one loaded corner, in ps
+proc corner_slack {corner min_max} {
+    return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $min_max]}]
+}
+
+proc write_stage_report {file} {
+    global corners
+    set report [open $file w]
+    foreach each $corners {
+        puts $report [format "%-24s %.1f" setup_ps_$each [corner_slack $each max]]
+        puts $report [format "%-24s %.1f" hold_ps_$each  [corner_slack $each min]]
+    }
+    puts $report [format "%-24s %.1f" tns_ps [sta::total_negative_slack -max]]
+    puts $report [format "%-24s %d"   instances [llength [[ord::get_db_block] getInsts]]]
+    close $report
+    puts [exec cat $file]
 }
