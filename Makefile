@@ -188,6 +188,13 @@ $(addprefix metrics-,$(LEVELS)): metrics-%:
 	    UTIL_MIN_PCT=$(word 1,$(UTIL_BAND_$*)) UTIL_MAX_PCT=$(word 2,$(UTIL_BAND_$*)) \
 	    $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/cell_metrics.tcl
 
+# The routed level against the SLVT cap; its utilization is reported only
+.PHONY: metrics-final $(addprefix metrics-final-,$(LEVELS))
+metrics-final: $(addprefix metrics-final-,$(LEVELS))
+$(addprefix metrics-final-,$(LEVELS)): metrics-final-%:
+	LEVEL=$* ODB=$(BUILD)/$*/final.odb SLVT_MAX_PCT=$(SLVT_MAX_PCT) UTIL_MIN_PCT=0 UTIL_MAX_PCT=100 \
+	    $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/cell_metrics.tcl
+
 # ----------------------------------------------------------------------------
 # Flat timing and clock metrics of the routed levels
 # ----------------------------------------------------------------------------
@@ -204,6 +211,24 @@ $(addprefix clock-metrics-,$(LEVELS)): clock-metrics-%:
 	    $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/clock_metrics.tcl
 clock-metrics-flat:
 	LEVEL=flat REPORT=$(LDEC_ROOT)/runs/clock_metrics_flat.rpt $(STA) -no_init -exit $(LDEC_ROOT)/scripts/clock_metrics.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Each level is built to GDS and judged by signoff, whose figures go to
+# runs/signoff.csv, then measured by the project's own scripts. The top's
+# levels check reads the partitions' runs, so they go first. A failing check
+# does not stop the scripts; the target fails at the end.
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: signoff-ldec_top
+signoff-ldec_top: signoff-ldec_lane signoff-ldec_recon
+$(addprefix signoff-,$(LEVELS)): signoff-%: gds-% abstract-%
+	rc=0; \
+	signoff run signoff/$*.toml -j $(NUM_CORES) --record || rc=1; \
+	$(MAKE) --no-print-directory scan-check-$* metrics-final-$* clock-metrics-$* \
+	    $(if $(filter ldec_top,$*),flat-timing clock-metrics-flat) || rc=1; \
+	exit $$rc
 
 # ----------------------------------------------------------------------------
 # Layout pictures for runs/ (small copies of each placed level's picture)

@@ -19,7 +19,9 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3-$top_layer 0.25
 
-global_route -congestion_iterations 50 -verbose \
+# The first route only gives repair its parasitics, so a few overflowing
+# edges are let through here. The route after repair must be clean.
+global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $build/groute_congestion.rpt
 
 estimate_parasitics -global_routing
