@@ -15,9 +15,17 @@ set_propagated_clock [all_clocks]
 # Global route
 # ----------------------------------------------------------------------------
 
-# M2 carries most pin access, so it keeps more of its tracks in reserve
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-$top_layer 0.25
+# M2 carries most pin access, so it keeps more of its tracks in reserve. The
+# lane's MAC array overflowed a few vertical edges at its centre with a
+# quarter of M3 and M5 held back, so the lane holds back less there.
+set adjustments [dict get {
+    ldec_lane  {M2 0.45 M3 0.15 M4 0.25 M5 0.15}
+    ldec_recon {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+    ldec_top   {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+} $level]
+dict for {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The first route only gives repair its parasitics, so a few overflowing
 # edges are let through here. The route after repair must be clean.

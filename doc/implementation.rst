@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. implementation.rst : Galloon-LDEC physical implementation flow
+.. ===========================================================================
+
+======================================
+Galloon-LDEC physical implementation
+======================================
+
+1. Flow
+=======
+
+Each level is synthesized by OpenROAD-flow-scripts (Yosys, slow corner,
+``-noabc``, no adder map, LVT, RVT and SLVT) and then built by the project's
+own OpenROAD stages in ``flow/scripts/``. Every stage reads the database of
+the stage before it and writes its own, so a run restarts from the stage
+whose inputs changed. The Makefile keeps a hash of each stage's inputs and
+settings beside its result.
+
+The stages are listed below.
+
+==============  ==========================  ===================================
+Stage           Script                      Result
+==============  ==========================  ===================================
+synth           ORFS synthesis              ``synth.v``
+floorplan       ``floorplan.tcl``           outline, macros, pins, taps, scan flops
+pdn             ``pdn.tcl``                 power grid
+place           ``place.tcl``               scan chains, placement, electrical repair
+cts             ``cts.tcl``                 clock tree, setup and hold repair
+groute          ``groute.tcl``              global route, repair on its parasitics
+droute          ``droute.tcl``              detailed route
+finish          ``finish.tcl``              fill, ``final.odb``, netlist, SPEF
+gds             ``stream.sh``               ``final.gds``
+abstract        ``abstract.tcl``            LEF and Liberty views (partitions)
+==============  ==========================  ===================================
+
+The partitions are built first. The top's floorplan reads their routed LEF
+and Liberty views, so a change inside a partition rebuilds the top. Runs use
+6 threads (``NUM_CORES``), because the placer and router repeat exactly only
+at a fixed thread count.
+
+2. Scan
+=======
+
+Every flop without an asynchronous reset is rebuilt as its scan twin (SDFH)
+at the floorplan stage. A flop whose data input comes straight from a flop
+of another clock is the first stage of a synchronizer and stays a plain flop,
+so that no chain passes through it. The reset synchronizers have an
+asynchronous clear and no scan twin. Chains are stitched by location after
+global placement, in strips from the scan input pin to the scan output pin,
+and each chain holds flops of one clock and one edge. No chain passes from
+one level to another, because each partition's chain runs between the top's
+pins directly, so no lockup latch is needed. ASAP7's scan flop has only an
+inverting output, so each chain inverts once per flop.
+
+The chains are listed below (placement of commit named in the run table).
+
+=======  ================  =========  ==========
+Chain    Level             Clock      Flops
+=======  ================  =========  ==========
+0        ``ldec_top``      clk        5,724
+1        ``ldec_top``      cfg_clk    88
+2        ``u_recon``       clk        5,101
+3 to 6   ``u_lane0..3``    clk        6,871 each
+=======  ================  =========  ==========
+
+``scripts/check_floorplan.tcl`` traces each chain in the placed database and
+``scripts/scan_shift_check.sh`` shifts a pseudo-random pattern through every
+chain of a netlist in Verilator (``make scan-check-LEVEL``). Both were seen to
+fail on a database with one broken chain (``make scan-self-test-LEVEL``).
+
+3. Clock trees
+==============
+
+The tree is built by ``clock_tree_synthesis`` from ``BUFx4``, ``BUFx8`` and
+``BUFx12f`` in LVT, with sink clusters of 24 within 40 um, and clock wires
+estimated on M5. Clock gates are ICG cells whose test enable is tied to
+``test_mode``, so every register is clocked in mode ``shift``.
+
+The tree builder puts SRAM clock pins on a macro tree of their own, which
+clocked them well ahead of the registers they exchange data with. Their
+clock pins are taken off before the tree is built and then connected to the
+nearest leaf net below their own clock net, so that each SRAM is clocked with
+its neighbouring registers.
+
+Port budgets count from the mean clock arrival at the top's own registers.
+The tree builder balances each partition's clock pin against the insertion
+delay stated in its timing view (``max_clock_tree_path``), which the routed
+partition's view carries. The top's clock stage then writes how far each
+partition's registers land from that mean: the pin arrival plus the mean
+register latency of the routed partition, which the abstract stage writes
+beside the views (``cts_partitions.txt``). Flat timing checks every path
+across a partition edge.
+
+Setup and hold are repaired after the tree with the slow and the fast corner
+loaded together. Hold is repaired with 10 ps of margin, because flat timing
+reads hold inside a partition a few picoseconds worse than the partition
+alone. ``scripts/clock_metrics.tcl`` measures insertion delay and skew of
+each level and of the flat design.
+
+4. Routing
+==========
+
+Signals route on M2 to M5 in a lane, M2 to M6 in the reconstruction unit and
+M2 to M7 at the top, and clocks from M4 up. Global routing keeps 45% of M2
+and 25% of each higher layer in reserve. The first global route gives the
+repair its parasitics, then the repaired placement is routed again in full,
+and detailed routing starts only from a route without overflow. ASAP7's
+technology LEF has no antenna rules, so the antenna check of the detailed
+route stage has nothing to find.
+
+Fill is ``FILLER`` and ``FILLERxp5`` of each threshold voltage, because a
+filler must carry the implant of its neighbours. The finish stage writes the
+database and DEF before extraction, which drops the router's patches. OpenRCX
+extracts one SPEF with the kit's rules, which serve the slow and the fast
+corner alike. The GDS merges the DEF with the kit's cell layouts, and at the
+top with the partitions' GDS. The kit's ``fakeram`` macros have an abstract
+and no layout.
+
+5. Power
+========
+
+The grids are described in the design specification, section 8. The top's
+mesh is fed at bump sites given to sign-off as supply sources. Each supply
+has a bump every 43.2 um in x and y, the two supplies offset by half a pitch,
+and a bump feeds its M9 strap at three points 6 um apart under its 16 um pad.
+``scripts/bump_sources.tcl`` writes them from the top's final database.
