@@ -218,6 +218,15 @@ clock-metrics-flat:
 	LEVEL=flat REPORT=$(LDEC_ROOT)/runs/clock_metrics_flat.rpt $(STA) -no_init -exit $(LDEC_ROOT)/scripts/clock_metrics.tcl
 
 # ----------------------------------------------------------------------------
+# Supply sources of the top (generated, committed)
+# ----------------------------------------------------------------------------
+
+.PHONY: power-sources
+power-sources: pdn-ldec_top
+	ODB=$(BUILD)/ldec_top/pdn.odb OUT=$(LDEC_ROOT)/signoff/ldec_top.power.toml \
+	    $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/bump_sources.tcl
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

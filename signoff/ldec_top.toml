@@ -2,7 +2,7 @@
 # ldec_top.toml : top level sign-off configuration
 # ============================================================================
 
-include = ["signoff/ldec_top.limits.toml", "signoff/ldec_top.coverage.toml"]
+include = ["signoff/ldec_top.limits.toml", "signoff/ldec_top.coverage.toml", "signoff/ldec_top.power.toml"]
 design  = "designs/ldec_top.json"
 
 [files]
@@ -15,8 +15,8 @@ gds   = "build/ldec_top/final.gds"
 lane_views  = "build/ldec_lane"
 recon_views = "build/ldec_recon"
 
-# power.sources are left out until the top's M8 and M9 mesh exists, because
-# the bump sites are placed on its straps
+# The supply sources under the bumps are in ldec_top.power.toml, which
+# scripts/bump_sources.tcl writes from the top's power grid (make power-sources)
 
 # ----------------------------------------------------------------------------
 # Modes
