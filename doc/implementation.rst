@@ -124,3 +124,19 @@ mesh is fed at bump sites given to sign-off as supply sources. Each supply
 has a bump every 43.2 um in x and y, the two supplies offset by half a pitch,
 and a bump feeds its M9 strap at three points 6 um apart under its 16 um pad.
 ``scripts/bump_sources.tcl`` writes them from the top's final database.
+
+6. Outlines
+===========
+
+The outlines of run R1 are listed below. They follow from the
+specification's starting utilizations and aspect ratios and from the top's
+floorplan, and they are the figures from which the die areas will join the
+limits at RTL freeze.
+
+==============  ==================  ============
+Level           Die (um)            Area (um2)
+==============  ==================  ============
+``ldec_lane``   172.800 x 86.400    14,930
+``ldec_recon``  68.256 x 136.512    9,318
+``ldec_top``    736.128 x 294.408   216,722
+==============  ==================  ============

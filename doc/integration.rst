@@ -13,9 +13,10 @@ The SoC has one instance of ``ldec_top``. It is a hard macro of 736.1 x
 294.4 um (design specification, section 8), routed on M1 to M7, with its
 power mesh on M8 and M9. The hand-off views are the GDS, LEF, Liberty at the
 slow, typical and fast corners, the netlist, SPEF and the SDC of each mode.
-At this stage only placed databases exist; the block views of the lane and
-the reconstruction unit are written from placed databases with ideal clocks
-and are estimates.
+The partitions' views are written from their routed databases with
+extracted parasitics, one corner a session (implementation description,
+section 1). The top's own Liberty view is not written yet. Figures that rest
+on the SRAMs' typical-only model are estimates.
 
 2. Clocks and resets
 ====================
@@ -51,5 +52,20 @@ outputs drive 5 fF.
 =======
 
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and shifts seven
-chains at 100 MHz (design specification, section 6). The chains are not
-stitched yet; the scan flops are in place.
+chains at 100 MHz (design specification, section 6). Chain lengths are given
+below. Each chain inverts the data once per flop, because the kit's scan flop
+has only an inverting output, so a chain of odd length returns the pattern
+inverted.
+
+=======  ====================  =========  ==========
+Chain    Scan pins             Clock      Flops
+=======  ====================  =========  ==========
+0        ``[0]``               clk        5,724
+1        ``[1]``               cfg_clk    88
+2        ``[2]``               clk        5,101
+3 to 6   ``[3]`` to ``[6]``    clk        6,871 each
+=======  ====================  =========  ==========
+
+Eleven flops are on no chain: the nine with an asynchronous clear (reset
+synchronizers and edge reset registers) and the first stages of the two
+bridge synchronizers.

@@ -37,6 +37,33 @@ the RTL of commit 19dc3f1; every level is within 5% of the period (-46 ps).
 Its SLVT shares are 11.9% (lane), 27.2% (recon) and 13.3% (top), and its
 utilizations 53.4%, 59.0% and 42.3% (``make metrics``).
 
+1.1 Routed runs
+---------------
+
+Run R1 is the first pass through clock tree and routing, on the flow of
+commit eca452f and the RTL of commit 19dc3f1, at 6 threads. Setup and hold
+are the flow's own figures at the slow and the fast corner with propagated
+clocks: placement and clock tree on estimated wires, global route on its
+own parasitics, and final on the SPEF that OpenRCX extracts. Overflow is the
+global route's, DRC the detailed router's count, and area the cell area in
+um2 (sign-off's figure for final rows). Cells is the placed cell count at
+placement and the instance count without fill (taps and SRAMs included)
+afterwards. The record ``first_route.rst`` gives the causes behind the figures, and
+``eco_trial.rst`` the ECO stage that was tried and withdrawn.
+
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+R1     lane         placement   -14.7       -166.2      \-          0.10      \-     6,266       41,893
+R1     lane         clock tree  +0.6        0           +7.2        \-        \-     \-          51,030
+R1     lane         global      -57.3       -1,083.4    -23.9       0         \-     \-          51,567
+R1     lane         final       -53.8       -594.8      -17.5       \-        0      \-          51,567
+R1     recon        placement   +42.4       0           \-          0.10      \-     5,240       34,256
+R1     recon        clock tree  +11.1       0           +8.3        \-        \-     \-          41,494
+R1     recon        global      +1.2        0           +9.3        0         \-     \-          41,600
+R1     recon        final       +0.7        0           +6.0        \-        0      5,729       41,600
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
 2. Function runs
 ================
 
@@ -56,22 +83,36 @@ C1    4edf8f3   ``.ci/run`` in a fresh clone, empty ``HOME``     17 passed, 0 fa
                                                                  29 of 30 and 19 of 20; the lane placed again at
                                                                  -6.2 ps and 11.9% SLVT, as in P4
 X1    9e79709   ``scripts/reset_x_check.sh``                     PASS: no control output unknown after reset
+B4    e5bb15a   ``signoff run ... --only design,bench``          10 of 10 items pass (6 runs, 26.5 s of simulation)
+V1    e5bb15a   ``signoff run ... --only coverage``, each level  lines and branches 100% (lane, recon), top
+                                                                 99.66% and 99.54%, 100% with two exclusions
+M3    e5bb15a   ``signoff run ... --only mutants``, each level   lane 30/30, 18/20; recon 30/30, 19/20 (was
+                                                                 25/30 before B4); top 30/30, 19/20
+SC1   722cc80   ``make scan-check``, ``check-floorplan``         every chain shifts and traces on the placed
+                                                                 levels; each check fails on a broken chain
+SC2   eca452f   ``make scan-check-ldec_recon`` on R1             PASS, 5,101 flops, 2,048 bits compared
 ====  ========  ===============================================  =================================================
 
 3. Surviving mutants
 ====================
 
 Run M1 caught enough mutants for both bars, and three survived. The bench
-then gained a check of the reset release timing, and run M2 caught mutant
-26. The other two stay listed until a better test catches them.
+then gained a check of the reset release timing (run M2, mutant 26 caught),
+and a table run that rewrites scales and head registers mid-tile against a
+reference written from the specification (run M3, mutant 32 caught at the
+top, and five reconstruction-unit mutants that had put that level under its
+bar). Mutants are drawn at every level since M3. These survive, and no legal
+input was found that shows them at a port:
 
-* 26 (caught in M2): the first stage of the core reset synchronizer loses
-  its reset, so the core leaves reset one edge earlier. The bench checked
-  only that the ports stayed low for two edges; it now checks three, as the
-  interface specification states.
-* 32: one carry term of one scale comparator (element 2, threshold 40) is
-  stuck at 0. No case puts a scale against that threshold with the low-byte
-  pattern that the term decides.
-* 94: the high-half merge register of the symbol writer is clocked on every
-  beat. The first beat of a channel-row then writes a different stale upper
-  half, which the second beat overwrites before the latents are read back.
+* top 94: the high-half merge register of the symbol writer is clocked on
+  every beat. The first beat of a channel-row then writes a different stale
+  upper half, which the second beat overwrites before the latents are read
+  back.
+* lane 100: the requantizer's ``active`` flag loses its reset. Every legal
+  core reset (at least 43 clock cycles) outlasts the 16-cycle requantization,
+  and the next tile rewrites the hidden store.
+* lane 106: a window slot's clock gate ignores ``act_valid``. This shows only
+  if the top drives a slot's address with another slot's data while idle,
+  which the bench cannot force.
+* recon 107: the index pipeline's valid bits lose their reset. The 4-stage
+  pipeline empties within any legal reset.
