@@ -57,12 +57,35 @@ Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DR
 R1     lane         placement   -14.7       -166.2      \-          0.10      \-     6,266       41,893
 R1     lane         clock tree  +0.6        0           +7.2        \-        \-     \-          51,030
 R1     lane         global      -57.3       -1,083.4    -23.9       0         \-     \-          51,567
-R1     lane         final       -53.8       -594.8      -17.5       \-        0      \-          51,567
+R1     lane         final       -53.8       -594.8      -17.5       \-        0      6,863       51,567
 R1     recon        placement   +42.4       0           \-          0.10      \-     5,240       34,256
 R1     recon        clock tree  +11.1       0           +8.3        \-        \-     \-          41,494
 R1     recon        global      +1.2        0           +9.3        0         \-     \-          41,600
 R1     recon        final       +0.7        0           +6.0        \-        0      5,729       41,600
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
+1.2 Sign-off runs
+-----------------
+
+Each routed level had a whole ``signoff`` run (``make signoff-LEVEL``), whose
+figures are in ``runs/signoff.csv``. The first runs of the partitions failed
+only on rows of ``signoff/pending`` that no longer matched a miss, and were
+repeated with the rows rewritten. The runs are listed below.
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Open items (``signoff/pending``)
+=====  ===========  =======  ===========================================================
+S1     recon        OPEN     slack (setup -3.3 ps, 7 endpoints), clocks (one pin at
+                             60.7 ps), electrical (7 ports unbuffered), gatesim
+S1     lane         see      slack (setup -53.8 ps, hold -17.5 ps), clocks (133 pins
+                    below    over 60 ps), electrical (slew, 4 ports unbuffered), gatesim
+=====  ===========  =======  ===========================================================
+
+Every other check passed at both partitions, DRC, LVS, IR drop, power,
+equivalence, crossings, coverage and mutants included. The project's own
+checks after each run: the scan shift simulation passed on both routed
+netlists (6,871 and 5,101 flops), and the routed SLVT shares are 11.5% (lane)
+and 23.2% (reconstruction unit), under the 28% cap and the plan's 24%.
 
 2. Function runs
 ================

@@ -45,7 +45,12 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 # of 65535) on the lane, so the repaired placement is routed again in full.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
+# At the top, hold repair on global-route parasitics ran over 15 minutes on
+# 1,565 endpoints without finishing an iteration (run R1), so the top keeps
+# the hold repair of its clock tree stage only.
+if {$level ne "ldec_top"} {
+    repair_timing -hold -hold_margin 10 -max_utilization 80
+}
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -verbose \
