@@ -70,7 +70,38 @@ each drives a short local net. It needs another pass of every stage.
 Hold at the fast corner ended at -17.5 ps. Hold was repaired on the first
 global route's parasitics, and the route after repair moved some nets.
 
-4. Results
+4. Top
+======
+
+The top was built on the partitions' routed views. Its placement missed by
+31.3 ps, and the clock tree made that -245.2 ps:
+
+.. code-block:: text
+
+   416.7 1318.6 v input external delay
+  10.7 1329.3 v hyp_valid (in)
+ 209.9 1566.2 v u_hyp_loader/place15511/Y (BUFx12f_ASAP7_75t_SL)
+  39.8 1689.6 v u_hyp_loader/_329_/Y (AND3x4_ASAP7_75t_SL)
+  14.2 1703.8 v u_hyp_loader/u_data_gate/u_icg/ENA (ICGx1_ASAP7_75t_R)
+       -245.2   slack (VIOLATED)
+
+``hyp_valid`` enters the hyperprior loader's clock-gate enable through logic,
+200 um from its pin. The gate's clock pin is 285 ps ahead of the registers it
+feeds, and the tree builder delayed the whole register tree (819 ps mean
+latency) to meet the partitions' view latency of 326 ps, so the gating check
+leaves the input no time. The fix is in the RTL: ``hyp_valid`` and the data
+are registered at the pin and the enable comes from that register.
+
+The tree builder balanced each partition's pin against its view's
+``max_clock_tree_path`` (326 ps for the lane, whose mean register latency is
+240 ps), so the lanes' registers land 45 to 84 ps ahead of the top's mean and
+the reconstruction unit's 1 ps ahead (``cts_partitions.txt``). Hold repair
+after the tree inserted 6,356 buffers. On global-route parasitics it then
+ran 15 minutes on 1,565 endpoints (-144 ps, the weight dealer's input
+registers) without finishing an iteration, so the top now keeps the hold
+repair of its clock tree stage only. Global routing was clean.
+
+5. Results
 ==========
 
 ===================================  ==============  ==============

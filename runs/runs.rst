@@ -62,6 +62,9 @@ R1     recon        placement   +42.4       0           \-          0.10      \-
 R1     recon        clock tree  +11.1       0           +8.3        \-        \-     \-          41,494
 R1     recon        global      +1.2        0           +9.3        0         \-     \-          41,600
 R1     recon        final       +0.7        0           +6.0        \-        0      5,729       41,600
+R1     top          placement   -31.3       -121.7      \-          0.10      \-     4,886       28,586
+R1     top          clock tree  -245.2      -4,004.3    -3.7        \-        \-     \-          57,484
+R1     top          global      -220.3      -5,730.9    -112.8      0         \-     \-          57,675
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 
 1.2 Sign-off runs
@@ -114,6 +117,8 @@ M3    e5bb15a   ``signoff run ... --only mutants``, each level   lane 30/30, 18/
 SC1   722cc80   ``make scan-check``, ``check-floorplan``         every chain shifts and traces on the placed
                                                                  levels; each check fails on a broken chain
 SC2   eca452f   ``make scan-check-ldec_recon`` on R1             PASS, 5,101 flops, 2,048 bits compared
+C2    392a80e   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 24 minutes on a busy
+                ``NUM_CORES=4``                                  machine; mutants at all three levels pass
 ====  ========  ===============================================  =================================================
 
 3. Surviving mutants
