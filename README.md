@@ -9,20 +9,22 @@ talks to the entropy decoder and reconstructs each latent, and the top
 (`ldec_top`) holds the 12 buffer SRAMs, the sequencer and the register port.
 The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
-![ldec_recon after routing](runs/ldec_recon_route.png)
+![ldec_lane after routing (run R1)](runs/ldec_lane_route.png)
 
 **Status: not signed off.** The first full pass (run R1) has taken the
 lane and the reconstruction unit from RTL to routed databases, GDS and
-timing views, and both have had a whole `signoff` run; the top is built on
-their routed views. Every miss stands in `signoff/pending` with its figure
+timing views, and both have had a whole `signoff` run, whose verdict is
+OPEN. The top is built on their routed views and has reached detailed
+routing; its whole sign-off run and the flat timing run are not recorded
+yet. Every miss stands in `signoff/pending` with its figure
 and cause. RTL freeze is not declared: the runs call for RTL changes that are
 not made yet (see Open items).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with the latest
-measurements, from the runs named in `runs/runs.rst` on commit 4f5e281 (flow
-of eca452f, RTL of 19dc3f1). Timing is the flow's figure on extracted
+measurements, from the runs named in `runs/runs.rst` (flow of commit
+392a80e, RTL of commit 19dc3f1). Timing is the flow's figure on extracted
 parasitics with propagated clocks, 5% OCV and the SRAMs' 10% derate, unless
 sign-off is named.
 
@@ -34,7 +36,7 @@ sign-off is named.
 | Lane hold, fast | met | -17.5 ps | R1 final |
 | Reconstruction unit setup, slow | met | +0.7 ps flow, -3.3 ps sign-off | R1 final, sign-off |
 | Reconstruction unit hold, fast | met | +6.0 ps | R1 final |
-| Top setup and hold | met | see Open items | R1 top |
+| Top setup and hold, slow | met | -220.3 ps, -112.8 ps at global route | R1 top (`runs/first_route.rst`) |
 | SLVT share (lane, recon) | at most 28% (plan 24%) | 11.5%, 23.2% | R1, `make metrics-final` |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 57.9% routed; 2:1 | R1 |
 | Reconstruction unit utilization | 58% | 59.1% placed, 65.1% routed | R1 |
@@ -115,8 +117,13 @@ Flow items:
   reconstruction-unit pin.
 - Hold at the lane (-17.5 ps at FF) and electrical slew (43 pins) after the
   second global route, which no repair follows.
-- The top's run R1 and the flat timing run are recorded in `runs/runs.rst`
-  only as far as they reached.
+- The top's run R1 is recorded through global route; its detailed route,
+  GDS, whole sign-off run and the flat timing run are not recorded yet.
+- The top skips hold repair on global-route parasitics, which did not finish
+  an iteration in 15 minutes.
+- The top's clock tree puts the lanes' registers 45 to 84 ps ahead of the
+  top's mean, because the tree builder balances against the views' longest
+  clock path (326 ps) rather than their mean (240 ps).
 
 Earlier items:
 
