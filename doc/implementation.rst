@@ -63,8 +63,8 @@ Chain    Level             Clock      Flops
 3 to 6   ``u_lane0..3``    clk        6,871 each
 =======  ================  =========  ==========
 
-``scripts/check_floorplan.tcl`` traces each chain in the placed database and
-``scripts/scan_shift_check.sh`` shifts a pseudo-random pattern through every
+``scripts/check_floorplan.tcl``   traces each chain in the placed database and
+``scripts/scan_shift_check.sh``   shifts a pseudo-random pattern through every
 chain of a netlist in Verilator (``make scan-check-LEVEL``). Both were seen to
 fail on a database with one broken chain (``make scan-self-test-LEVEL``).
 
@@ -125,7 +125,32 @@ has a bump every 43.2 um in x and y, the two supplies offset by half a pitch,
 and a bump feeds its M9 strap at three points 6 um apart under its 16 um pad.
 ``scripts/bump_sources.tcl`` writes them from the top's final database.
 
-6. Outlines
+6. Own measurements
+===================
+
+``signoff`` judges every level. The project's own scripts cover what it does
+not measure, and each was seen to fail once on a bad input. They are listed
+below.
+
+================================  ===============================================
+Script                            Measures
+================================  ===============================================
+``scripts/scan_shift_check.sh``   shift through every chain of a netlist
+``scripts/check_floorplan.tcl``   floorplan targets and chains after placement
+``scripts/cell_metrics.tcl``      SLVT share (at most 28%) and utilization
+``scripts/clock_metrics.tcl``     clock latency, spread and pin slew per level
+``scripts/flat_timing.tcl``       setup and hold of the flat design, both modes
+                                  and corners, with each level's SPEF
+``scripts/reset_x_check.sh``      no unknown control output after reset (Icarus)
+================================  ===============================================
+
+Flat timing reads the final netlist of every level, links the top flat and
+reads each partition's SPEF under its instance path. It reports slack only,
+and fails only when it cannot run. The top's SDC then measures port budgets
+from the register nearest the mean of all registers, partitions' included,
+which is not the top's own mean, so the report prints that offset.
+
+7. Outlines
 ===========
 
 The outlines of run R1 are listed below. They follow from the
