@@ -104,15 +104,18 @@ repair of its clock tree stage only. Global routing was clean.
 5. Results
 ==========
 
-===================================  ==============  ==============
-Figure                               Lane            Recon unit
-===================================  ==============  ==============
-Setup, slow, extracted (ps)          -53.8           +0.7
-Hold, fast, extracted (ps)           -17.5           +6.0
-Detailed route violations            0               0
-Detailed route time, 6 threads       37 min          48 min
-Scan chain                           6,871 flops     5,101 flops
-===================================  ==============  ==============
+===================================  ==============  ==============  ==============
+Figure                               Lane            Recon unit      Top
+===================================  ==============  ==============  ==============
+Setup, slow, extracted (ps)          -53.8           +0.7            -96.1
+Hold, fast, extracted (ps)           -17.5           +6.0            -97.4
+Detailed route violations            0               0               0
+Detailed route time                  37 min (6)      48 min (6)      51 min (10)
+Scan chains                          6,871 flops     5,101 flops     5,724 and 88
+===================================  ==============  ==============  ==============
+
+The thread count of each detailed route is in parentheses. Flat timing of
+the routed design is run F1 in ``runs.rst``.
 
 The sign-off runs of each level are in ``runs/signoff.csv`` and their open
 items in ``signoff/pending``.

@@ -65,6 +65,7 @@ R1     recon        final       +0.7        0           +6.0        \-        0 
 R1     top          placement   -31.3       -121.7      \-          0.10      \-     4,886       28,586
 R1     top          clock tree  -245.2      -4,004.3    -3.7        \-        \-     \-          57,484
 R1     top          global      -220.3      -5,730.9    -112.8      0         \-     \-          57,675
+R1     top          final       -96.1       -894.1      -104.7      \-        0      \-          57,675
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 
 1.2 Sign-off runs
@@ -89,6 +90,29 @@ equivalence, crossings, coverage and mutants included. The project's own
 checks after each run: the scan shift simulation passed on both routed
 netlists (6,871 and 5,101 flops), and the routed SLVT shares are 11.5% (lane)
 and 23.2% (reconstruction unit), under the 28% cap and the plan's 24%.
+
+1.3 Flat timing
+---------------
+
+Run F1 timed the routed design flat (``make flat-timing``): every level's
+final netlist, the top linked flat, and each level's SPEF under its instance
+path. The report is ``runs/flat_timing_926.rpt``.
+
+=====  =====  ======  ==========  ============  =========  ============
+Run    Mode   Corner  Setup (ps)  Setup TNS     Hold (ps)  Hold TNS
+=====  =====  ======  ==========  ============  =========  ============
+F1     func   slow    -227.8      -5,136.8      -155.9     -30,575.7
+F1     func   fast    +10.1       0             -119.0     -48,045.9
+F1     shift  slow    +5,108.1    0             -146.8     -3,667.2
+F1     shift  fast    +5,300.0    0             -112.8     -8,045.1
+=====  =====  ======  ==========  ============  =========  ============
+
+The worst setup path enters a lane's scan input from ``scan_in[6]``, which
+has 10% of the period in mode ``func`` and crosses the die. Across the
+functional partition edges the worst setup slacks are +54.1 ps out of the
+lanes, -15.5 ps into and -14.3 ps out of the reconstruction unit, and the
+worst hold slack is -47.6 ps into the reconstruction unit at FF
+(``ent_idx_ready`` and ``ent_sym_data`` into its east registers).
 
 2. Function runs
 ================

@@ -9,14 +9,16 @@ talks to the entropy decoder and reconstructs each latent, and the top
 (`ldec_top`) holds the 12 buffer SRAMs, the sequencer and the register port.
 The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
-![ldec_lane after routing (run R1)](runs/ldec_lane_route.png)
+![ldec_top after routing (run R1)](runs/ldec_top_route.png)
 
 **Status: not signed off.** The first full pass (run R1) has taken the
 lane and the reconstruction unit from RTL to routed databases, GDS and
 timing views, and both have had a whole `signoff` run, whose verdict is
-OPEN. The top is built on their routed views and has reached detailed
-routing; its whole sign-off run and the flat timing run are not recorded
-yet. Every miss stands in `signoff/pending` with its figure
+OPEN. The top is built on their routed views and is routed to GDS too
+(setup -96.1 ps, hold -104.7 ps). The flat timing run (F1) is recorded in
+`runs/runs.rst`; the top's whole sign-off run was still running at this
+commit, and its open items in `signoff/pending` still say where the top stood
+before routing. Every miss stands in `signoff/pending` with its figure
 and cause. RTL freeze is not declared: the runs call for RTL changes that are
 not made yet (see Open items).
 
@@ -36,7 +38,8 @@ sign-off is named.
 | Lane hold, fast | met | -17.5 ps | R1 final |
 | Reconstruction unit setup, slow | met | +0.7 ps flow, -3.3 ps sign-off | R1 final, sign-off |
 | Reconstruction unit hold, fast | met | +6.0 ps | R1 final |
-| Top setup and hold, slow | met | -220.3 ps, -112.8 ps at global route | R1 top (`runs/first_route.rst`) |
+| Top setup and hold | met | setup -96.1 ps (slow), hold -104.7 ps (slow) and -97.4 ps (fast) | R1 top final (`runs/first_route.rst`) |
+| Flat timing, func | met | setup -227.8 ps (slow), hold -155.9 ps (slow), -119.0 ps (fast) | F1, `runs/flat_timing_926.rpt` |
 | SLVT share (lane, recon) | at most 28% (plan 24%) | 11.5%, 23.2% | R1, `make metrics-final` |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 57.9% routed; 2:1 | R1 |
 | Reconstruction unit utilization | 58% | 59.1% placed, 65.1% routed | R1 |
@@ -117,8 +120,9 @@ Flow items:
   reconstruction-unit pin.
 - Hold at the lane (-17.5 ps at FF) and electrical slew (43 pins) after the
   second global route, which no repair follows.
-- The top's run R1 is recorded through global route; its detailed route,
-  GDS, whole sign-off run and the flat timing run are not recorded yet.
+- The top misses setup by 96.1 ps and hold by 104.7 ps after routing, and
+  flat timing misses setup by 227.8 ps (a scan input, timed at 10% of the
+  period in mode `func`) and hold by 155.9 ps.
 - The top skips hold repair on global-route parasitics, which did not finish
   an iteration in 15 minutes.
 - The top's clock tree puts the lanes' registers 45 to 84 ps ahead of the
