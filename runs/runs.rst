@@ -81,12 +81,18 @@ Run    Level        Verdict  Open items (``signoff/pending``)
 =====  ===========  =======  ===========================================================
 S1     recon        OPEN     slack (setup -3.3 ps, 7 endpoints), clocks (one pin at
                              60.7 ps), electrical (7 ports unbuffered), gatesim
-S1     lane         see      slack (setup -53.8 ps, hold -17.5 ps), clocks (133 pins
-                    below    over 60 ps), electrical (slew, 4 ports unbuffered), gatesim
+S1     lane         OPEN     slack (setup -53.8 ps, hold -17.5 ps), clocks (133 pins
+                             over 60 ps), electrical (slew, 4 ports unbuffered), gatesim
+S1     top          running  slack (setup -114.5 ps, hold -85.3 ps), electrical (399 slew
+                             pins, 144 ports unbuffered), gatesim, structure (two
+                             ignored address bits, now allowed); the DRC, routing, IR,
+                             clock and constraint checks had not ended at commit time
 =====  ===========  =======  ===========================================================
 
 Every other check passed at both partitions, DRC, LVS, IR drop, power,
-equivalence, crossings, coverage and mutants included. The project's own
+equivalence, crossings, coverage and mutants included. At the top, design,
+bench, coverage, mutants, equivalence, RTL, crossings, placement, grid, LVS,
+power, parasitics and corners had passed when this table was written. The project's own
 checks after each run: the scan shift simulation passed on both routed
 netlists (6,871 and 5,101 flops), and the routed SLVT shares are 11.5% (lane)
 and 23.2% (reconstruction unit), under the 28% cap and the plan's 24%.

@@ -16,9 +16,10 @@ lane and the reconstruction unit from RTL to routed databases, GDS and
 timing views, and both have had a whole `signoff` run, whose verdict is
 OPEN. The top is built on their routed views and is routed to GDS too
 (setup -96.1 ps, hold -104.7 ps). The flat timing run (F1) is recorded in
-`runs/runs.rst`; the top's whole sign-off run was still running at this
-commit, and its open items in `signoff/pending` still say where the top stood
-before routing. Every miss stands in `signoff/pending` with its figure
+`runs/runs.rst`. The top's whole sign-off run had not finished its DRC,
+routing, IR, clock and constraint checks when this was committed; the misses
+it had reported (setup, hold, slew, port buffers, gate-level simulation) are
+rows of `signoff/pending`. Every miss stands in `signoff/pending` with its figure
 and cause. RTL freeze is not declared: the runs call for RTL changes that are
 not made yet (see Open items).
 
