@@ -2,6 +2,7 @@
   "top": "ldec_lane",
   "files": [
     "rtl/ldec_lane.sv",
+    "rtl/ldec_lane_fanout_reg.sv",
     "rtl/ldec_lane_hidden.sv",
     "rtl/ldec_lane_mac.sv",
     "rtl/ldec_lane_requant.sv",

@@ -32,6 +32,7 @@
       "rtl/ldec_gather.sv",
       "rtl/ldec_hyp_loader.sv",
       "rtl/ldec_lane.sv",
+      "rtl/ldec_lane_fanout_reg.sv",
       "rtl/ldec_lane_hidden.sv",
       "rtl/ldec_lane_mac.sv",
       "rtl/ldec_lane_requant.sv",

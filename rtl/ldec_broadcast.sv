@@ -51,6 +51,16 @@ module ldec_broadcast (
     output logic [4*256-1:0] act_data
 );
 
+    // Assertions are checked once a reset has been applied, since every
+    // register may hold any value before it
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Write, then latents read, then window read
     // ------------------------------------------------------------------------
@@ -99,7 +109,7 @@ module ldec_broadcast (
         assign sbuf_addr[bank*8 +: 8]     = sbuf_wr ? sym_wr_addr : (sbuf_lat ? lat_rd_addr[bank[0]*8 +: 8] : fetch_addr);
 
         always_ff @(posedge clk) begin
-            if (rst_n) begin
+            if (rst_n && checks_armed) begin
                 assert (!(sbuf_wr && sbuf_lat))
                     else $error("latents read of S%0d in a cycle in which it is written", bank);
             end
@@ -219,7 +229,7 @@ module ldec_broadcast (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(hyp_wr_valid && read && !fetch_slice))
                 else $error("hyperprior buffer read while it is loaded");
         end

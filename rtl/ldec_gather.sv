@@ -17,6 +17,16 @@ module ldec_gather (
     output logic [127:0]     rc_lrp
 );
 
+    // Assertions are checked once a reset has been applied, since every
+    // register may hold any value before it
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Products are 41 bits wide and carry-save until the product stage
     localparam int PW = 41;
 
@@ -525,7 +535,7 @@ module ldec_gather (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert ((psum_valid == 4'b0000) || (psum_valid == 4'b1111))
                 else $error("lanes out of step on psum_valid");
             assert (!(cap_valid_q && pair_q))

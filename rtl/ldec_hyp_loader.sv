@@ -21,6 +21,16 @@ module ldec_hyp_loader (
     output logic [255:0] wr_data
 );
 
+    // Assertions are checked once a reset has been applied, since every
+    // register may hold any value before it
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     typedef enum logic [1:0] {
         LOADING,
         FULL,
@@ -84,36 +94,56 @@ module ldec_hyp_loader (
     // Beat register and buffer write
     // ------------------------------------------------------------------------
 
+    // The beat is registered at the pins first. The clock gate's enable then
+    // comes from a register, since the gate is clocked well ahead of the
+    // registers and leaves an input path no time.
+    logic         beat_valid;
+    logic [8:0]   beat_index;
+    logic [255:0] beat_data;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= accept;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        beat_index <= beat_q;
+        beat_data  <= hyp_data;
+    end
+
     // Beat 16*p + r holds channels 2p and 2p+1 of row r, which share one
     // address in H(2p mod 4) and H(2p+1 mod 4)
     logic hyp_clk;
 
     ldec_clock_gate u_data_gate (
         .clk       (clk),
-        .enable    (accept),
+        .enable    (beat_valid),
         .test_mode (test_mode),
         .gated_clk (hyp_clk)
     );
 
     always_ff @(posedge hyp_clk) begin
-        wr_data <= hyp_data;
+        wr_data <= beat_data;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             wr_valid <= 1'b0;
         end else begin
-            wr_valid <= accept;
+            wr_valid <= beat_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        wr_pair <= beat_q[4];
-        wr_addr <= {beat_q[8:5], beat_q[3:0]};
+        wr_pair <= beat_index[4];
+        wr_addr <= {beat_index[8:5], beat_index[3:0]};
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(tile_start && (state_q != FULL)))
                 else $error("tile started without a complete hyperprior");
             assert (!(hyp_release && (state_q != IN_USE)))

@@ -37,6 +37,16 @@ module ldec_lane #(
     output logic [95:0]  psum_data
 );
 
+    // Assertions are checked once a reset has been applied, since every
+    // register may hold any value before it
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Chains are stitched after synthesis
     assign scan_out = 1'b0;
 
@@ -205,7 +215,7 @@ module ldec_lane #(
 
     // Bank port rules kept by the sequencer
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(bank_read[0] && bank_write[0]));
             assert (!(bank_read[1] && bank_write[1]));
             assert (!(wgt_wr_valid && write_first));

@@ -133,10 +133,15 @@ module ldec_lane_mac #(
     end
 
     // One copy of the select for each position to split its fan-out
+    for (genvar copy = 0; copy < 4; copy++) begin : g_source_copy
+        ldec_lane_fanout_reg #(.WIDTH(SOURCES)) u_source (
+            .clk (clk),
+            .d   (source_2),
+            .q   (source_3[copy])
+        );
+    end
+
     always_ff @(posedge clk) begin
-        for (int p = 0; p < 4; p++) begin
-            source_3[p] <= source_2;
-        end
         weight_source_3 <= weight_source_2;
         head_3          <= head_2;
         quad_3          <= quad_2;
@@ -156,7 +161,7 @@ module ldec_lane_mac #(
     logic [3:0][LANE_CIN-1:0][7:0] operand_3;
     logic [LANE_CIN-1:0][7:0]      weight_3;
     logic [3:0][LANE_CIN-1:0][7:0] operand_4;
-    logic [LANE_CIN-1:0][7:0]      weight_4;
+    logic [3:0][LANE_CIN-1:0][7:0] weight_4;
     logic [23:0]                   bias_4;
     logic                          valid_4;
     logic                          first_4;
@@ -252,9 +257,18 @@ module ldec_lane_mac #(
 
     // The bias travels with the step, because the next output's bias can
     // become current before quad 3 of this output accumulates.
+    // One copy of the weights for each position, so that a weight bit drives
+    // the partial products of one multiplier only
+    for (genvar copy = 0; copy < 4; copy++) begin : g_weight_copy
+        ldec_lane_fanout_reg #(.WIDTH(8 * LANE_CIN)) u_weight (
+            .clk (clk),
+            .d   (weight_3),
+            .q   (weight_4[copy])
+        );
+    end
+
     always_ff @(posedge clk) begin
         operand_4 <= operand_3;
-        weight_4  <= weight_3;
         bias_4    <= head_3 ? head_bias : conv_bias;
         first_4   <= first_3;
         last_4    <= last_3;
@@ -286,7 +300,7 @@ module ldec_lane_mac #(
 
     for (p = 0; p < 4; p++) begin : g_product
         for (k = 0; k < LANE_CIN; k++) begin : g_column
-            assign product_4[p][k] = $signed(operand_4[p][k]) * $signed(weight_4[k]);
+            assign product_4[p][k] = $signed(operand_4[p][k]) * $signed(weight_4[p][k]);
         end
     end
 

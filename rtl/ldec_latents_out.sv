@@ -29,6 +29,16 @@ module ldec_latents_out (
     output logic             tile_done
 );
 
+    // Assertions are checked once a reset has been applied, since every
+    // register may hold any value before it
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Read-back ports
     // ------------------------------------------------------------------------
@@ -80,7 +90,7 @@ module ldec_latents_out (
         assign rd_addr[parity*8 +: 8]     = {position_q[3:0], position_q[7:4]};
 
         always_ff @(posedge clk) begin
-            if (rst_n) begin
+            if (rst_n && checks_armed) begin
                 assert (!(row_written && (rows_q == 2'd3)))
                     else $error("read-back port %0d overflow", parity);
             end
@@ -188,7 +198,7 @@ module ldec_latents_out (
     assign lat_space = space_q;
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(pair_done && (held_q == 2'd3) && !move))
                 else $error("latents-out FIFO overflow");
             assert (!(capture_q[1] && !capture_q[0] && (capture_entry_q[0] == capture_entry_q[1])))

@@ -26,6 +26,16 @@ module ldec_recon_east (
     output logic [63:0] symbol_data
 );
 
+    // Assertions are checked once a reset has been applied, since every
+    // register may hold any value before it
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     logic        index_valid_q;
     logic [47:0] index_data_q;
     logic        spare_valid_q;
@@ -144,7 +154,7 @@ module ldec_recon_east (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(ent_sym_valid && ent_sym_ready) || (outstanding != 5'd0));
             assert (outstanding <= 5'd16);
         end

@@ -15,6 +15,16 @@ module ldec_recon_fifo #(
     output logic             empty
 );
 
+    // Assertions are checked once a reset has been applied, since every
+    // register may hold any value before it
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     logic [4:0]             write_ptr_q;
     logic [4:0]             read_ptr_q;
     logic                   full;
@@ -100,7 +110,7 @@ module ldec_recon_fifo #(
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(push && full));
             assert (!(pop && empty));
             assert (read_select_q == (16'd1 << read_ptr_q[3:0]));

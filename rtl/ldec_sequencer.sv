@@ -25,6 +25,16 @@ module ldec_sequencer #(
     output logic [3:0]            lane_head_bias_en
 );
 
+    // Assertions are checked once a reset has been applied, since every
+    // register may hold any value before it
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Command fields
     // ------------------------------------------------------------------------
@@ -453,7 +463,7 @@ module ldec_sequencer #(
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (credits_q <= 5'd16)
                 else $error("pending credits above 16");
             assert (!(take_credits && (credits_q < 5'd2)))
