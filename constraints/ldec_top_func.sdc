@@ -114,6 +114,12 @@ set_input_delay  {*}$cfg_edge  -min 0                          [get_ports {scan_
 set_output_delay {*}$cfg_edge  -max [expr {0.10 * $cfg_period}] [get_ports {scan_out[1]}]
 set_output_delay {*}$cfg_edge  -min 0                          [get_ports {scan_out[1]}]
 
+# At the top a scan input crosses the die to a partition's first scan flop.
+# With scan_en at 0 no scan flop takes its scan input, and the equivalence
+# check of every level, run with scan_en and test_mode at 0 against RTL that
+# never reads scan_in, proves that nothing else does. The hold checks stay.
+set_false_path -setup -from [get_ports scan_in*]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

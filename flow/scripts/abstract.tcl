@@ -20,10 +20,11 @@ foreach line [split $text "\n"] {
 }
 close $copy
 
-set ::clock_tree_built 1
-read_sdc $view_sdc
+# Parasitics first, since the port budgets are fixed when the SDC is read
 set_flow_layers
 read_spef $build/final.spef
+set ::clock_tree_built 1
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # The top's tree sets each partition's pin against this mean register latency

@@ -35,8 +35,8 @@ clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
-    -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 30 \
     -balance_levels \
     -repair_clock_nets
 
@@ -66,7 +66,7 @@ proc leaf_nets {root} {
                 if {$output ne "NULL"} {
                     lappend pending $output
                 }
-            } elseif {[$iterm isClocked]} {
+            } elseif {[$iterm isClocked] && [[$inst getMaster] getType] ne "BLOCK"} {
                 incr registers
             }
         }
@@ -95,16 +95,40 @@ proc nearest_net {pin nets} {
     return $best
 }
 
+# An SRAM clock pin loads 25 fF, as much as a whole leaf cluster, so each
+# SRAM gets a buffer of its own beside the nearest leaf buffer, fed from the
+# same net. It then sees the leaf's latency without slowing its registers.
+set sram_count 0
 foreach entry $sram_pins {
     lassign $entry pin root_name
     set leaves [leaf_nets [$block findNet $root_name]]
     if {[llength $leaves] == 0} {
         error "cts: no register leaf below $root_name"
     }
-    set net [nearest_net $pin $leaves]
+    set leaf [nearest_net $pin $leaves]
+    set leaf_buffer ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    set feed [[$leaf_buffer findITerm A] getNet]
+
+    set name clkbuf_sram_$sram_count
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net [odb::dbNet_create $block clknet_sram_$sram_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
     $pin connect $net
-    puts "cts: [[$pin getInst] getName]/clk from $root_name on [$net getName]"
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr sram_count
+    puts "cts: [[$pin getInst] getName]/clk from $root_name by $name beside [$leaf_buffer getName]"
 }
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Partition clock pins at the top
@@ -119,12 +143,14 @@ if {$level eq "ldec_top"} {
 # ----------------------------------------------------------------------------
 
 # The SDC is read again so that the port budgets count from the mean arrival
-# of the built tree
+# of the built tree. The budgets are fixed when the SDC is read, so the wires
+# are estimated first.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 report_clock_skew > $build/cts_skew.txt
 

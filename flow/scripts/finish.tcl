@@ -40,12 +40,14 @@ write_spef $build/final.spef
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+# The port budgets are fixed when the SDC is read, so the parasitics come
+# first
 set_flow_layers
 foreach each $corners {
     read_spef -corner $each $build/final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 write_stage_report $build/final_report.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build/final_timing.txt

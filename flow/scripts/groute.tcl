@@ -32,7 +32,11 @@ dict for {layer adjustment} $adjustments {
 global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $build/groute_congestion.rpt
 
+# The port budgets are read again on the routed clock's latencies
 estimate_parasitics -global_routing
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 write_stage_report $build/groute_before_repair.txt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $build/groute_before_repair_timing.txt
@@ -45,12 +49,11 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 # of 65535) on the lane, so the repaired placement is routed again in full.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 80
-# At the top, hold repair on global-route parasitics ran over 15 minutes on
-# 1,565 endpoints without finishing an iteration (run R1), so the top keeps
-# the hold repair of its clock tree stage only.
-if {$level ne "ldec_top"} {
-    repair_timing -hold -hold_margin 10 -max_utilization 80
-}
+repair_timing -hold -hold_margin 10 -max_utilization 80
+
+# Timing repair leaves some slew misses behind, and nothing repairs after
+# the second route, so the last electrical pass keeps a margin for it
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -verbose \

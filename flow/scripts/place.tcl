@@ -36,6 +36,14 @@ set scan_phase stitch
 source $::env(LDEC_ROOT)/flow/scripts/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# A buffer at each port, so that the parent sees one known load and driver
+# at every pin. The clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Edge reset register
 # ----------------------------------------------------------------------------
 
