@@ -5,6 +5,10 @@
 include = ["signoff/ldec_top.limits.toml", "signoff/ldec_top.coverage.toml", "signoff/ldec_top.power.toml"]
 design  = "designs/ldec_top.json"
 
+# The routed top holds about 3.9 million instances with fill, so every tool
+# gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/ldec_top/synth.v"
 odb   = "build/ldec_top/final.odb"
