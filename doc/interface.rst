@@ -188,6 +188,11 @@ Beat offered in the first ``clk`` cycle after  Not accepted until the port's
 4. Resets
 =========
 
+From power-up the registers hold any value, so before its first reset a
+domain's outputs can carry valid beats and its SRAMs can be written.
+Nothing at a domain's ports or in its buffers is defined until its reset
+has been applied once, and neighbours ignore its ports until then.
+
 4.1 Core reset ``rst_n``
 ------------------------
 

@@ -55,6 +55,7 @@ module ldec_tb_entropy (
     bit          stray_offered;
     logic        offered;
     logic [47:0] offered_data;
+    bit          reset_seen;
 
     function automatic string describe(int number);
         int tile = number / ELEM_BEATS;
@@ -127,19 +128,22 @@ module ldec_tb_entropy (
         holds_by_read   = 0;
         holds_by_time   = 0;
         offered         = 1'b0;
+        reset_seen      = 1'b0;
         restart();
     end
 
-    // A core reset also resets the entropy decoder
+    // A core reset also resets the entropy decoder, which stays idle until
+    // the first one because the port is undefined before it
     always @(posedge clk) begin
         cycle++;
         if (!rst_n) begin
+            reset_seen = 1'b1;
             ent_idx_ready <= 1'b0;
             ent_sym_valid <= 1'b0;
             offered       <= 1'b0;
             stray_offered = 1'b0;
             restart();
-        end else begin
+        end else if (reset_seen) begin
             bit             sym_taken;
             bit             idx_taken;
             symbol_accept_t accepted;

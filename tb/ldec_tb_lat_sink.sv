@@ -21,6 +21,7 @@ module ldec_tb_lat_sink (
     realtime      last_beat_ns [MAX_TILES * 2];
     logic         offered;
     logic [255:0] offered_data;
+    bit           reset_seen;
 
     // Tiles past the end of the case repeat its data
     function automatic logic [255:0] expected(int number);
@@ -41,16 +42,19 @@ module ldec_tb_lat_sink (
         cycle        = 0;
         hold_until   = 0;
         offered      = 1'b0;
+        reset_seen   = 1'b0;
     end
 
-    // A core reset also resets the latents consumer
+    // A core reset also resets the latents consumer, which stays idle until
+    // the first one because the port is undefined before it
     always @(posedge clk) begin
         cycle++;
         if (!rst_n) begin
+            reset_seen = 1'b1;
             lat_ready <= 1'b0;
             offered   <= 1'b0;
             beat      = 0;
-        end else begin
+        end else if (reset_seen) begin
             if (offered && !(lat_valid && lat_data == offered_data))
                 fail($sformatf("lat_valid or lat_data changed before the transfer of %s", describe(beat)));
             if (lat_valid && lat_ready) begin

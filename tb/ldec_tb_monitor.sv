@@ -24,6 +24,7 @@ module ldec_tb_monitor (
     bit      wgt_ready_seen;
     int      writes_checked;
     int      hyp_writes_checked;
+    bit      reset_seen;
 
     function automatic logic [4:0] outputs();
         return {hyp_ready, wgt_ready, ent_idx_valid, ent_sym_ready, lat_valid};
@@ -36,6 +37,7 @@ module ldec_tb_monitor (
         edges_since_release = 1000;
         writes_checked      = 0;
         hyp_writes_checked  = 0;
+        reset_seen          = 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -146,10 +148,12 @@ module ldec_tb_monitor (
         writes_checked++;
     endfunction
 
-    // Writes made during a core reset belong to nothing and are dropped with
-    // the symbol beats still in flight
+    // Writes made before the first core reset or during any core reset
+    // belong to nothing and are dropped with the symbol beats still in flight
     function automatic void check_writes();
-        if (!rst_n) begin
+        if (!rst_n)
+            reset_seen = 1'b1;
+        if (!rst_n || !reset_seen) begin
             write_log.delete();
             symbols_accepted.delete();
             return;

@@ -24,6 +24,7 @@ module ldec_tb_reg_master (
 
     bit          armed;
     bit          busy;
+    bit          reset_seen;
     int          core_reset_edges;
     int          quiet_edges;
     int          cfg_quiet_edges;
@@ -50,6 +51,7 @@ module ldec_tb_reg_master (
         reg_wdata        = '0;
         armed            = 1'b0;
         busy             = 1'b0;
+        reset_seen       = 1'b0;
         core_reset_edges = 0;
         quiet_edges      = 0;
         cfg_quiet_edges  = 0;
@@ -160,12 +162,14 @@ module ldec_tb_reg_master (
             fail("reg_ack did not fall as cfg_rst_n was asserted");
     end
 
+    // reg_ack is undefined until the first configuration reset
     always @(posedge cfg_clk) begin
         core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
         quiet_edges      = rst_n ? quiet_edges + 1 : 0;
         cfg_quiet_edges  = cfg_rst_n ? cfg_quiet_edges + 1 : 0;
+        reset_seen      |= !cfg_rst_n;
 
-        if (armed) begin
+        if (armed && reset_seen) begin
             if (!cfg_rst_n && reg_ack)
                 fail("reg_ack high while cfg_rst_n is asserted");
             if (cfg_rst_n && reg_ack && !last_ack && !last_req)
