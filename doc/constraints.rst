@@ -163,14 +163,21 @@ In mode ``shift`` every partition and top port other than the resets has
 6. Exceptions
 =============
 
-The constraint set has no multicycle path and no false path inside one
-clock. Its exceptions are listed below, and each carries its reason in the
+The constraint set has no multicycle path and one false path inside one
+clock, for setup only, from the top's scan inputs in mode ``func``. A scan
+input crosses the top's die to the first scan flop of a partition, and with
+``scan_en`` at 0 no scan flop takes its scan input. The equivalence check of
+``signoff`` at every level, run with ``scan_en`` and ``test_mode`` at 0,
+proves each netlist equal to its RTL, and no RTL reads ``scan_in``, so
+nothing in the design depends on a scan input in this mode. Its hold checks
+stay. The exceptions are listed below, and each carries its reason in the
 file.
 
 ===================================  ==========================================
 Exception                            Paths
 ===================================  ==========================================
 ``set_case_analysis``                ``scan_en``, ``test_mode`` in each mode
+``set_false_path -setup``            from ``scan_in`` at the top, mode ``func``
 ``set_max_delay``, ``-hold`` false   from ``rst_n`` and ``cfg_rst_n``
 ``set_max_delay``, ``-hold`` false   between ``clk`` and ``cfg_clk``, both ways
 ===================================  ==========================================

@@ -34,9 +34,10 @@ abstract        ``abstract.tcl``            LEF and Liberty views (partitions)
 ==============  ==========================  ===================================
 
 The partitions are built first. The top's floorplan reads their routed LEF
-and Liberty views, so a change inside a partition rebuilds the top. Runs use
-6 threads (``NUM_CORES``), because the placer and router repeat exactly only
-at a fixed thread count.
+and Liberty views, so a change inside a partition rebuilds the top. Each run
+pins its thread count (``NUM_CORES``), because the placer and router repeat
+exactly only at a fixed count. Run R2 used 7 threads for the lane, 6 for the
+reconstruction unit and 10 for the top.
 
 2. Scan
 =======
@@ -72,24 +73,29 @@ fail on a database with one broken chain (``make scan-self-test-LEVEL``).
 ==============
 
 The tree is built by ``clock_tree_synthesis`` from ``BUFx4``, ``BUFx8`` and
-``BUFx12f`` in LVT, with sink clusters of 24 within 40 um, and clock wires
+``BUFx12f`` in LVT, with sink clusters of 16 within 30 um, and clock wires
 estimated on M5. Clock gates are ICG cells whose test enable is tied to
 ``test_mode``, so every register is clocked in mode ``shift``.
 
 The tree builder puts SRAM clock pins on a macro tree of their own, which
 clocked them well ahead of the registers they exchange data with. Their
-clock pins are taken off before the tree is built and then connected to the
-nearest leaf net below their own clock net, so that each SRAM is clocked with
-its neighbouring registers.
+clock pins are taken off before the tree is built. Each is then driven by a
+buffer of its own, a copy of the nearest leaf buffer below its clock net fed
+from the same net, so that the SRAM is clocked with its neighbouring
+registers. An SRAM clock pin loads 25 fF, as much as a whole leaf cluster,
+and on a register leaf it slowed that leaf's clock edges to 162 ps (run R1).
 
 Port budgets count from the mean clock arrival at the top's own registers.
 The tree builder balances each partition's clock pin against the insertion
-delay stated in its timing view (``max_clock_tree_path``), which the routed
-partition's view carries. The top's clock stage then writes how far each
-partition's registers land from that mean: the pin arrival plus the mean
-register latency of the routed partition, which the abstract stage writes
-beside the views (``cts_partitions.txt``). Flat timing checks every path
-across a partition edge.
+delay stated in its timing view (``max_clock_tree_path``), which is the
+partition's latest register, not its mean. In run R1 the lanes' registers
+landed 45 to 84 ps ahead of the top's mean. The top's clock stage
+(``cts_partitions.tcl``) therefore measures each partition's offset, the
+pin arrival plus the mean register latency that the abstract stage writes
+beside the views, and delays a pin that is early by a chain of ``BUFx2``
+until the offset is within 8 ps. The offsets before and after, with the
+number of buffers, are written to ``cts_partitions.txt``. Flat timing checks
+every path across a partition edge.
 
 Setup and hold are repaired after the tree with the slow and the fast corner
 loaded together. Hold is repaired with 10 ps of margin, because flat timing
@@ -104,7 +110,21 @@ Signals route on M2 to M5 in a lane, M2 to M6 in the reconstruction unit and
 M2 to M7 at the top, and clocks from M4 up. Global routing keeps 45% of M2
 and 25% of each higher layer in reserve. The first global route gives the
 repair its parasitics, then the repaired placement is routed again in full,
-and detailed routing starts only from a route without overflow. ASAP7's
+and detailed routing starts only from a route without overflow.
+
+Repair on the first route's parasitics runs ``repair_design``, setup repair,
+hold repair with 10 ps of margin, and ``repair_design`` again with 20% slew
+and capacitance margins, since nothing repairs after the second route, which
+moves some nets. From run R2 the top repairs hold there too. Every stage
+reads the SDC only after its parasitics are estimated or read, because
+``at_mean_arrival`` fixes the port budgets when the SDC is read. In run R1
+the top's global route read them on a clock without wires, which put the
+input hold of the top at -144 ps there against +8.4 ps after the tree.
+
+Every port but the clocks gets a ``BUFx2`` at placement (``buffer_ports``),
+so that the level above sees one known driver or load at each pin.
+
+ASAP7's
 technology LEF has no antenna rules, so the antenna check of the detailed
 route stage has nothing to find.
 
@@ -153,15 +173,29 @@ which is not the top's own mean, so the report prints that offset.
 7. Outlines
 ===========
 
-The outlines of run R1 are listed below. They follow from the
-specification's starting utilizations and aspect ratios and from the top's
-floorplan, and they are the figures from which the die areas will join the
-limits at RTL freeze.
+The outlines of run R2, the pass of the frozen RTL, are listed below. They
+follow from the specification's starting utilizations and aspect ratios and
+from the top's floorplan, which is sized around the partitions' outlines.
+They are the figures from which the die areas join the limits.
 
 ==============  ==================  ============
 Level           Die (um)            Area (um2)
 ==============  ==================  ============
-``ldec_lane``   172.800 x 86.400    14,930
+``ldec_lane``   174.528 x 87.264    15,230
 ``ldec_recon``  68.256 x 136.512    9,318
-``ldec_top``    736.128 x 294.408   216,722
+``ldec_top``    743.040 x 297.216   220,843
 ==============  ==================  ============
+
+The lane grew from 172.800 x 86.400 um in run R1 with its weight and select
+copies, and the top with it.
+
+8. RTL freeze
+=============
+
+The RTL is frozen at commit bfcea0b, the RTL of run R2. The bench passes
+10 of 10 runs on it, line and branch coverage is 100% at every level (the
+top with two excluded state defaults), and the mutant bars are met at every
+level (run S2). From this commit an RTL change needs a reason from a report,
+a review or a failing test, and names it. Run R2 already gives one: the
+latents-out clock gate takes ``lat_ready`` into its enable, which limits the
+top's setup (``runs/second_pass.rst``, section 4).

@@ -120,6 +120,78 @@ lanes, -15.5 ps into and -14.3 ps out of the reconstruction unit, and the
 worst hold slack is -47.6 ps into the reconstruction unit at FF
 (``ent_idx_ready`` and ``ent_sym_data`` into its east registers).
 
+1.4 Second routed pass
+----------------------
+
+Run R2 rebuilt every level from synthesis with the RTL of commit bfcea0b,
+the flow of commit bf66d22 for the partitions and of commit 0d67092 for
+the top, at 7 (lane), 6 (reconstruction unit) and 10 threads (top). The
+columns are as in section 1.1. The record ``second_pass.rst`` gives the
+changes from R1 and the causes behind these figures.
+
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+R2     lane         placement   +26.6       0           \-          0.10      \-     6,255       42,310
+R2     lane         clock tree  +0.8        0           +9.9        \-        \-     \-          51,862
+R2     lane         global      -22.7       -97.5       -8.5        0         \-     \-          52,482
+R2     lane         final       -1.3        -1.3        -4.7        \-        0      6,901       52,482
+R2     recon        placement   -32.3       -38.1       \-          0.10      \-     5,279       34,829
+R2     recon        clock tree  +7.4        0           +9.3        \-        \-     \-          41,605
+R2     recon        global      -2.7        -25.6       +6.4        0         \-     \-          41,641
+R2     recon        final       +5.3        0           +4.5        \-        0      5,738       41,641
+R2     top          placement   -112.8      -206.7      \-          0.10      \-     5,037       29,587
+R2     top          clock tree  -81.7       -1,229.0    +2.1        \-        \-     \-          60,590
+R2     top          global      -115.3      -4,727.7    -12.0       0         \-     \-          62,715
+R2     top          final       -107.7      -3,743.7    -22.4       \-        0      \-          62,715
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
+Detailed routing took 42 minutes at the top (10 threads). The routed SLVT
+shares are 16.1% (lane) and 23.2% (reconstruction unit) by
+``make metrics-final``.
+
+1.5 Sign-off and flat timing of R2
+----------------------------------
+
+Each R2 level had a whole ``signoff`` run with ``--record`` (run S2; figures
+in ``runs/signoff.csv``), after runs of only the slack, clock, electrical and
+gate-level checks had shown which R1 rows of ``signoff/pending`` still held.
+The runs are listed below.
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Open items (``signoff/pending``)
+=====  ===========  =======  ===========================================================
+S2     recon        PASS     none; setup +5.0 ps, hold +4.5 ps
+S2     lane         OPEN     slack (setup -1.3 ps, hold -4.7 ps), clocks (11 pins at up
+                             to 66.8 ps), electrical (4 pins at 325.9 ps of slew)
+S2     top          running  at commit time: slack (setup -105.6 ps, hold -22.4 ps, an
+                             output at -38.6 ps), electrical (73 slew pins), gatesim (1 of
+                             48 runs), crossings (scan inputs, now listed as static)
+=====  ===========  =======  ===========================================================
+
+Gate-level simulation passed at both partitions once the bench's
+neighbours waited for the first reset (commit 2096184). The project's own
+checks after the runs: every chain shifts on the routed netlists (lane
+7,159 flops, reconstruction unit 5,101, the top's 7 chains 39,815 flops
+through its pins), and the routed SLVT shares are 16.1%, 23.2% and 9.0%.
+
+Run F2 timed the routed R2 design flat (``make flat-timing``,
+``runs/flat_timing_926.rpt``).
+
+=====  =====  ======  ==========  ============  =========  ============
+Run    Mode   Corner  Setup (ps)  Setup TNS     Hold (ps)  Hold TNS
+=====  =====  ======  ==========  ============  =========  ============
+F2     func   slow    -91.8       -6,815.5      -35.3      -772.6
+F2     func   fast    +66.6       0             -24.3      -3,356.0
+F2     shift  slow    +4,161.6    0             -34.3      -399.1
+F2     shift  fast    +4,432.7    0             -21.2      -528.4
+=====  =====  ======  ==========  ============  =========  ============
+
+The worst setup path runs from ``ent_idx_ready`` into the reconstruction
+unit's east registers, and the worst path out of it from its reset register
+to ``ent_sym_ready``. Paths into and out of the lanes meet setup by 9.3 ps
+and more.
+
 2. Function runs
 ================
 
@@ -149,6 +221,11 @@ SC1   722cc80   ``make scan-check``, ``check-floorplan``         every chain shi
 SC2   eca452f   ``make scan-check-ldec_recon`` on R1             PASS, 5,101 flops, 2,048 bits compared
 C2    392a80e   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 24 minutes on a busy
                 ``NUM_CORES=4``                                  machine; mutants at all three levels pass
+M4    bfcea0b   ``signoff run ... --only mutants``, lane, top    lane 30/30, 18/20; top 30/30, 19/20 (same survivors)
+G1    2096184   ``signoff run ... --only gatesim``, recon        48 of 48 gate-level runs pass once the bench's
+                                                                 neighbours wait for the first reset; before, every
+                                                                 run failed at the second clock edge
+B5    2096184   ``signoff run ... --only design,bench``          10 of 10 runs pass
 ====  ========  ===============================================  =================================================
 
 3. Surviving mutants

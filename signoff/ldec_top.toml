@@ -112,6 +112,12 @@ from   = ["cfg_rst_n"]
 modes  = ["shift"]
 reason = "configuration reset pin; the synchronizer keeps its clears and stays out of the chains"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "scan inputs carry no data in mode func: scan_en is 0, so no scan flop takes them, which the equivalence check proves; the SDC leaves them false for setup there"
+
 # ----------------------------------------------------------------------------
 # Register bridge
 # ----------------------------------------------------------------------------

@@ -9,50 +9,49 @@ talks to the entropy decoder and reconstructs each latent, and the top
 (`ldec_top`) holds the 12 buffer SRAMs, the sequencer and the register port.
 The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
-![ldec_top after routing (run R1)](runs/ldec_top_route.png)
+![ldec_top after routing (run R2)](runs/ldec_top_route.png)
 
-**Status: not signed off.** The first full pass (run R1) has taken the
-lane and the reconstruction unit from RTL to routed databases, GDS and
-timing views, and both have had a whole `signoff` run, whose verdict is
-OPEN. The top is built on their routed views and is routed to GDS too
-(setup -96.1 ps, hold -104.7 ps). The flat timing run (F1) is recorded in
-`runs/runs.rst`. The top's whole sign-off run had not finished its DRC,
-routing, IR, clock and constraint checks when this was committed; the misses
-it had reported (setup, hold, slew, port buffers, gate-level simulation) are
-rows of `signoff/pending`. Every miss stands in `signoff/pending` with its figure
-and cause. RTL freeze is not declared: the runs call for RTL changes that are
-not made yet (see Open items).
+**Status: not signed off.** The second full pass (run R2) rebuilt every
+level from the frozen RTL to routed databases, GDS and, for the partitions,
+LEF and Liberty views. Sign-off run S2: the reconstruction unit is
+**SIGNOFF PASS**; the lane is OPEN (setup -1.3 ps, hold -4.7 ps, 11 clock
+pins at up to 66.8 ps of slew, 4 pins at 325.9 ps of slew); the top's
+verdict is given in `runs/runs.rst`, section 1.5, with every miss in
+`signoff/pending`. Flat timing of the routed design (run F2): setup
+-91.8 ps, hold -35.3 ps.
+
+**RTL freeze** is declared at commit bfcea0b. From there an RTL change needs
+a reason from a report, a review or a failing test. The one that run R2
+already calls for is `lat_ready` into the latents-out clock-gate enable
+(`runs/second_pass.rst`, section 4).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with the latest
-measurements, from the runs named in `runs/runs.rst` (flow of commit
-392a80e, RTL of commit 19dc3f1). Timing is the flow's figure on extracted
-parasitics with propagated clocks, 5% OCV and the SRAMs' 10% derate, unless
-sign-off is named.
+measurements, from the runs named in `runs/runs.rst` (RTL of commit bfcea0b,
+flow of commits bf66d22 and 0d67092). Timing is sign-off's figure (run S2)
+unless the flow is named; both use extracted parasitics, propagated clocks,
+5% OCV and the SRAMs' 10% derate.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Tile cycles at 32 MACs a lane | at most 640,000 | 571,750 | B4, workload run |
-| Symbol-to-write latency | at most 9 cycles | 5 | B4, every run |
-| Lane setup, slow, 0.926 ns | met | -53.8 ps | R1 final |
-| Lane hold, fast | met | -17.5 ps | R1 final |
-| Reconstruction unit setup, slow | met | +0.7 ps flow, -3.3 ps sign-off | R1 final, sign-off |
-| Reconstruction unit hold, fast | met | +6.0 ps | R1 final |
-| Top setup and hold | met | setup -96.1 ps (slow), hold -104.7 ps (slow) and -97.4 ps (fast) | R1 top final (`runs/first_route.rst`) |
-| Flat timing, func | met | setup -227.8 ps (slow), hold -155.9 ps (slow), -119.0 ps (fast) | F1, `runs/flat_timing_926.rpt` |
-| SLVT share (lane, recon) | at most 28% (plan 24%) | 11.5%, 23.2% | R1, `make metrics-final` |
-| Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 57.9% routed; 2:1 | R1 |
-| Reconstruction unit utilization | 58% | 59.1% placed, 65.1% routed | R1 |
-| Top outline | 2.5:1 | 736.1 x 294.4 um (2.5:1) | R1 |
-| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 41,893, 34,256, 28,586 | R1 placement |
-| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | V1 |
-| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 18; recon 30, 19; top 30, 19 | M3 |
-| Scan chains shift | every chain | lane and recon pass on the routed netlist | R1 |
-| Clock latency and skew, lane | measured | 309 ps mean, 101 ps spread (slow) | R1, `runs/clock_metrics_ldec_lane.rpt` |
-| Clock latency and skew, recon | measured | 283 ps mean, 39 ps spread (slow) | R1, `runs/clock_metrics_ldec_recon.rpt` |
-| Static IR drop (top 2%, blocks 1%) | met | see `runs/signoff.csv` | R1 sign-off |
-| DRC, LVS (lane, recon) | clean | pass | R1 sign-off |
+| Tile cycles at 32 MACs a lane | at most 640,000 | 571,749 | S2, bench workload run |
+| Symbol-to-write latency | at most 9 cycles | 5 | S2, every bench run |
+| Lane setup and hold, 0.926 ns | met | setup -1.3 ps (SS), hold -4.7 ps (FF) | S2 |
+| Reconstruction unit setup and hold | met | +5.0 ps, +4.5 ps; SIGNOFF PASS | S2 |
+| Top setup and hold | met | setup -105.6 ps (SS), hold -22.4 ps (FF) | S2 |
+| Flat timing, func | met | setup -91.8 ps (slow), hold -35.3 ps (slow), -24.3 ps (fast) | F2, `runs/flat_timing_926.rpt` |
+| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 16.1%, 23.2%, 9.0% | R2, `make metrics-final` |
+| Lane utilization, aspect | 52%, 2:1 | 52.2% placed, 57.1% routed; 2:1 | R2 |
+| Reconstruction unit utilization | 58% | 59.5% placed, 65.2% routed | R2 |
+| Top outline | 2.5:1 | 743.0 x 297.2 um (2.5:1) | R2 |
+| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 42,310, 34,829, 29,587 | R2 placement |
+| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S2 |
+| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 18; recon 28, 19; top 30, 19 | S2, M4 (top) |
+| Scan chains shift | every chain | 7 chains, 39,815 flops through the top's pins | R2, `make scan-check` |
+| Clock latency and spread, slow | measured | lane 315.7 ps mean, 93.1 ps spread; recon 290.7, 34.1; top 791.9, 168.6 | R2, `runs/clock_metrics_*.rpt` |
+| Partition registers against the top's mean, slow | measured | 6 to 79 ps early | R2, `runs/clock_metrics_flat.rpt` |
+| Static IR drop, DRC, LVS (lane, recon) | met, clean | pass | S2 |
 
 ## Tools
 
@@ -99,46 +98,31 @@ rerun when the content of their inputs changes.
 
 ## Open items
 
-RTL changes that the R1 runs call for, not yet made:
+From run R2 (`runs/second_pass.rst`):
 
-- Every module's assertions must wait for a first reset. Gate-level
-  simulation starts from random and all-ones states, and the assertion in
-  `ldec_hyp_loader` fires before reset at both partitions. The change passes
-  the RTL bench but renames the synthesized netlist's nets, so it lands with
-  the next pass of every stage.
-- The lane's operand registers drive whole MAC columns from x1 scan flops;
-  the lane misses setup by 53.8 ps (`runs/first_route.rst`).
-- `hyp_valid` reaches the hyperprior loader's clock-gate enable through
-  logic and a long wire; it decides the top's worst setup path. It should be
-  registered at the pin.
-
-Flow items:
-
-- No port buffering: sign-off's `port_buffers` fails at each partition. An
-  ECO on the routed database was tried and withdrawn (`runs/eco_trial.rst`);
-  the buffers move ahead of global placement.
-- Clock-pin slew: 162 ps on a gated lane branch (limit 60), 60.7 ps on one
-  reconstruction-unit pin.
-- Hold at the lane (-17.5 ps at FF) and electrical slew (43 pins) after the
-  second global route, which no repair follows.
-- The top misses setup by 96.1 ps and hold by 104.7 ps after routing, and
-  flat timing misses setup by 227.8 ps (a scan input, timed at 10% of the
-  period in mode `func`) and hold by 155.9 ps.
-- The top skips hold repair on global-route parasitics, which did not finish
-  an iteration in 15 minutes.
-- The top's clock tree puts the lanes' registers 45 to 84 ps ahead of the
-  top's mean, because the tree builder balances against the views' longest
-  clock path (326 ps) rather than their mean (240 ps).
-
-Earlier items:
-
+- The top misses setup by 105.6 ps at sign-off. On routed wires the
+  partitions' registers land 6 to 79 ps ahead of the top's mean, although
+  the clock stage had set their pins within 17.5 ps on estimated wires, and
+  `ent_idx_ready` passes straight into the reconstruction unit. The pins
+  should be set on global-route parasitics.
+- `lat_ready` reaches the latents-out clock-gate enable (-99.8 ps at global
+  route), as `hyp_valid` did in R1. The change is in the RTL and follows the
+  freeze with that record as its reason.
+- The top's register tree spreads 168.6 ps at SS; its gated branches are
+  balanced coarsely. Hold repair inserted 7,920 buffers after the tree, and
+  hold misses by 22.4 ps at FF. 73 pins exceed 320 ps of slew at SS.
+- One of the top's 48 gate-level runs fails (final netlist, reset test,
+  random start 3): `hyp_ready` and `wgt_ready` are high at a clock edge
+  while `rst_n` is asserted. The RTL and the synthesized netlist pass the
+  same test; the cause was not found.
+- The lane's last picoseconds (setup, hold, clock-pin slew, 4 slew pins)
+  need an ECO stage on the routed database, which the project still lacks:
+  an ECO tried in R1 rerouted every net (`runs/eco_trial.rst`). The ECO
+  rounds of the 1.12 GHz bin need the same.
 - `LANE_CIN` stays 8, although 6 gives the lane count nearest the planned
-  24,000 cells (`runs/lane_cin.rst`).
-- All three levels are well above their planned cell counts (24,000, 19,000
-  and 11,000). The lane and the reconstruction unit are within the
-  specification's limits; the top's 28,586 placed cells exceed its 22,000,
-  while its synthesized netlist stays under the sign-off bar of 1.5 times
-  that.
-- Four mutants survive (`runs/runs.rst`, section 3).
-- The ECO rounds of the 1.12 GHz bin need an incremental route that works on
-  the routed databases, which was not found.
+  24,000 cells (`runs/lane_cin.rst`). All three levels are above their
+  planned cell counts (24,000, 19,000 and 11,000); the lane and the
+  reconstruction unit are within the specification's limits, and the top's
+  29,587 placed cells exceed its 22,000, while its synthesized netlist
+  stays under the sign-off bar of 1.5 times that.
+- Mutants that survive are listed in `runs/runs.rst`, section 3.
