@@ -164,9 +164,15 @@ Run    Level        Verdict  Open items (``signoff/pending``)
 S2     recon        PASS     none; setup +5.0 ps, hold +4.5 ps
 S2     lane         OPEN     slack (setup -1.3 ps, hold -4.7 ps), clocks (11 pins at up
                              to 66.8 ps), electrical (4 pins at 325.9 ps of slew)
-S2     top          running  at commit time: slack (setup -105.6 ps, hold -22.4 ps, an
-                             output at -38.6 ps), electrical (73 slew pins), gatesim (1 of
-                             48 runs), crossings (scan inputs, now listed as static)
+S2     top          none     stopped after 62 minutes: the kernel's out-of-memory killer
+                             ended a 45 GB signoff process during DRC, while a CI run
+                             shared the machine. Checks that had ended: slack (setup
+                             -105.6 ps, hold -22.4 ps, an output at -38.6 ps), electrical
+                             (73 slew pins), clocks (port registers up to 68.7 ps off the
+                             mean, 15 pins at up to 85.5 ps), gatesim (1 of 48 runs),
+                             crossings (scan inputs, now listed as static); 17 others
+                             passed. Routing, macros, IR, DRC, LVS and levels had not
+                             ended, and nothing was recorded
 =====  ===========  =======  ===========================================================
 
 Gate-level simulation passed at both partitions once the bench's
@@ -221,6 +227,8 @@ SC1   722cc80   ``make scan-check``, ``check-floorplan``         every chain shi
 SC2   eca452f   ``make scan-check-ldec_recon`` on R1             PASS, 5,101 flops, 2,048 bits compared
 C2    392a80e   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 24 minutes on a busy
                 ``NUM_CORES=4``                                  machine; mutants at all three levels pass
+C3    86e804d   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 25 minutes
+                ``NUM_CORES=3``
 M4    bfcea0b   ``signoff run ... --only mutants``, lane, top    lane 30/30, 18/20; top 30/30, 19/20 (same survivors)
 G1    2096184   ``signoff run ... --only gatesim``, recon        48 of 48 gate-level runs pass once the bench's
                                                                  neighbours wait for the first reset; before, every

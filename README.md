@@ -15,10 +15,13 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 level from the frozen RTL to routed databases, GDS and, for the partitions,
 LEF and Liberty views. Sign-off run S2: the reconstruction unit is
 **SIGNOFF PASS**; the lane is OPEN (setup -1.3 ps, hold -4.7 ps, 11 clock
-pins at up to 66.8 ps of slew, 4 pins at 325.9 ps of slew); the top's
-verdict is given in `runs/runs.rst`, section 1.5, with every miss in
-`signoff/pending`. Flat timing of the routed design (run F2): setup
--91.8 ps, hold -35.3 ps.
+pins at up to 66.8 ps of slew, 4 pins at 325.9 ps of slew). The top's
+whole run has no verdict: the kernel's out-of-memory killer ended it during
+DRC, after its timing, clock, electrical, crossing and gate-level checks
+had reported; their misses are rows of `signoff/pending`, and its routing,
+IR, DRC, LVS and levels checks are not yet judged (`runs/runs.rst`, section
+1.5). Flat timing of the routed design (run F2): setup -91.8 ps, hold
+-35.3 ps.
 
 **RTL freeze** is declared at commit bfcea0b. From there an RTL change needs
 a reason from a report, a review or a failing test. The one that run R2
@@ -52,6 +55,7 @@ unless the flow is named; both use extracted parasitics, propagated clocks,
 | Clock latency and spread, slow | measured | lane 315.7 ps mean, 93.1 ps spread; recon 290.7, 34.1; top 791.9, 168.6 | R2, `runs/clock_metrics_*.rpt` |
 | Partition registers against the top's mean, slow | measured | 6 to 79 ps early | R2, `runs/clock_metrics_flat.rpt` |
 | Static IR drop, DRC, LVS (lane, recon) | met, clean | pass | S2 |
+| Static IR drop, DRC, LVS (top) | met, clean | not judged (run stopped) | S2 |
 
 ## Tools
 
