@@ -164,15 +164,15 @@ Run    Level        Verdict  Open items (``signoff/pending``)
 S2     recon        PASS     none; setup +5.0 ps, hold +4.5 ps
 S2     lane         OPEN     slack (setup -1.3 ps, hold -4.7 ps), clocks (11 pins at up
                              to 66.8 ps), electrical (4 pins at 325.9 ps of slew)
-S2     top          none     stopped after 62 minutes: the kernel's out-of-memory killer
-                             ended a 45 GB signoff process during DRC, while a CI run
-                             shared the machine. Checks that had ended: slack (setup
-                             -105.6 ps, hold -22.4 ps, an output at -38.6 ps), electrical
-                             (73 slew pins), clocks (port registers up to 68.7 ps off the
-                             mean, 15 pins at up to 85.5 ps), gatesim (1 of 48 runs),
-                             crossings (scan inputs, now listed as static); 17 others
-                             passed. Routing, macros, IR, DRC, LVS and levels had not
-                             ended, and nothing was recorded
+S2     top          FAIL     ir (drop 2.17% VDD, 2.36% VSS against 2%), not in pending
+                             at run time; open: slack (setup -105.6 ps, hold -22.4 ps, an
+                             output at -38.6 ps), clocks (port registers up to 68.7 ps
+                             off the mean, 15 pins at up to 85.5 ps), electrical (73 slew
+                             pins), gatesim (1 of 48 runs), levels (the lane is OPEN).
+                             DRC, LVS, routing, crossings and 18 others pass. A first
+                             whole run was ended by the out-of-memory killer during DRC
+                             while CI shared the machine; this second one ran alone at
+                             6 jobs in 97 minutes
 =====  ===========  =======  ===========================================================
 
 Gate-level simulation passed at both partitions once the bench's

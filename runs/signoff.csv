@@ -33,3 +33,22 @@ ldec_recon,setup_slack_ns,0.005028
 ldec_recon,synth_cells,34361
 ldec_recon,timed_endpoints,20862
 ldec_recon,wire_length_um,239180
+ldec_top,bench_lane_macs,32
+ldec_top,bench_symbol_write_latency,5
+ldec_top,bench_tile_cycles,571749
+ldec_top,bench_workload_end_ns,537721
+ldec_top,bench_workload_start_ns,8280
+ldec_top,cell_area_um2,5427.7
+ldec_top,core_area_um2,218441
+ldec_top,die_area_um2,220843
+ldec_top,excepted_endpoints,367
+ldec_top,exceptions,21
+ldec_top,hold_slack_ns,-0.022377
+ldec_top,max_delays_ns,17.778
+ldec_top,period_ns,0.926
+ldec_top,power_mw,177.671
+ldec_top,setup_slack_ns,-0.105627
+ldec_top,synth_cells,27186
+ldec_top,tile_cycles_at_32_macs,571749
+ldec_top,timed_endpoints,32819
+ldec_top,wire_length_um,924074

@@ -16,11 +16,11 @@ level from the frozen RTL to routed databases, GDS and, for the partitions,
 LEF and Liberty views. Sign-off run S2: the reconstruction unit is
 **SIGNOFF PASS**; the lane is OPEN (setup -1.3 ps, hold -4.7 ps, 11 clock
 pins at up to 66.8 ps of slew, 4 pins at 325.9 ps of slew). The top's
-whole run has no verdict: the kernel's out-of-memory killer ended it during
-DRC, after its timing, clock, electrical, crossing and gate-level checks
-had reported; their misses are rows of `signoff/pending`, and its routing,
-IR, DRC, LVS and levels checks are not yet judged (`runs/runs.rst`, section
-1.5). Flat timing of the routed design (run F2): setup -91.8 ps, hold
+whole run is SIGNOFF FAIL on static IR drop (2.17% on VDD and 2.36% on VSS
+against 2%, over the lanes near the top edge), which is now a row of
+`signoff/pending`; its other misses (setup, hold, clocks, slew, one
+gate-level run, and the lane's OPEN verdict) were rows already, and DRC,
+LVS and routing pass (`runs/runs.rst`, section 1.5). Flat timing of the routed design (run F2): setup -91.8 ps, hold
 -35.3 ps.
 
 **RTL freeze** is declared at commit bfcea0b. From there an RTL change needs
@@ -55,7 +55,7 @@ unless the flow is named; both use extracted parasitics, propagated clocks,
 | Clock latency and spread, slow | measured | lane 315.7 ps mean, 93.1 ps spread; recon 290.7, 34.1; top 791.9, 168.6 | R2, `runs/clock_metrics_*.rpt` |
 | Partition registers against the top's mean, slow | measured | 6 to 79 ps early | R2, `runs/clock_metrics_flat.rpt` |
 | Static IR drop, DRC, LVS (lane, recon) | met, clean | pass | S2 |
-| Static IR drop, DRC, LVS (top) | met, clean | not judged (run stopped) | S2 |
+| Static IR drop, DRC, LVS (top) | 2%, clean | IR 2.17% VDD, 2.36% VSS; DRC and LVS pass | S2 |
 
 ## Tools
 
@@ -115,6 +115,8 @@ From run R2 (`runs/second_pass.rst`):
 - The top's register tree spreads 168.6 ps at SS; its gated branches are
   balanced coarsely. Hold repair inserted 7,920 buffers after the tree, and
   hold misses by 22.4 ps at FF. 73 pins exceed 320 ps of slew at SS.
+- The top's static IR drop is 2.17% (VDD) and 2.36% (VSS) against 2%;
+  the bump pattern was not revised for the wider R2 die.
 - One of the top's 48 gate-level runs fails (final netlist, reset test,
   random start 3): `hyp_ready` and `wgt_ready` are high at a clock edge
   while `rst_n` is asserted. The RTL and the synthesized netlist pass the
