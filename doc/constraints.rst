@@ -118,12 +118,14 @@ Their partition budget is the top's 65% plus 20 ps for the top's port
 buffer and the 6 um channel to the die edge, which leaves the unit 276 ps
 between pin and flop at 926 ps.
 
-The reconstruction unit gates ``ent_idx_valid``, ``ent_sym_ready`` and
-``rec_valid`` with its ``rst_n`` input, so that input shares the period
-with the entropy output budget. The top drives ``u_recon.rst_n`` from a
-reset register beside the unit's south-east corner, where the pin sits, so
-the input's budget is 8% (74 ps, a clock-to-output and a short wire). That
-leaves about 200 ps for the gate inside the unit.
+The top gates ``ent_idx_valid`` and ``ent_sym_ready`` at its east pins
+with a reset register of its own (``u_east_reset``), placed 3 um in from
+those pins. Gated inside the unit, as in run R2, the path ran from the
+unit's reset register through an input buffer, a wire and the gate, and
+missed the output budget by 38.6 ps. The unit still gates ``rec_valid``
+with its ``rst_n`` input. The top drives ``u_recon.rst_n`` from a reset
+register beside the unit's south-east corner, where the pin sits, so the
+input's budget is 8% (74 ps, a clock-to-output and a short wire).
 
 5.2 Budgets
 -----------

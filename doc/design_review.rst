@@ -30,13 +30,15 @@ DR-1   serious   Identical lanes in lockstep cannot tell which    ``head_bias_en
                  all add it or none. The bias read also           words once and holds them for its four quads,    non-zero biases on all 96 outputs (cases
                  collides with head weight reads.                 which frees the bank for the bias read.          ``base`` and ``table``).
 DR-2   serious   A convolution block of ``9*Cin/8 + 1`` words is  Bias and requantization take two words, so       Bench: the weight stream built from the          pass (B2)
-                 odd; dealt two words a beat, later blocks land   every block is even (74 to 182 words).           specification's order for all four slices;
-                 in the wrong lane.                                                                                a lane swap changes every output.
+                 odd; dealt two words a beat, later blocks land   every block is even (102 to 246 words with      specification's order for all four slices;
+                 in the wrong lane.                               the padding word at ``LANE_CIN`` 6).             a lane swap changes every output.
 DR-3   serious   ``lat_ready`` low during a 16-beat symbol burst  Latents-out FIFO of 4 beats; ``ent_sym_ready``   Bench: ``lat_ready`` low for 1,000 cycles        pass (B2)
                  loses the symbols still in flight.               high only with 2 beats free; the symbol          during a burst; latency at most 9 and every
                                                                   pipeline never stalls.                           latent out exactly once.
-DR-4   serious   At ``LANE_CIN`` 6 or 7 a head output needs 3     Head weights packed 8 to a word at every size.   Synthesis at the chosen ``LANE_CIN`` (8);        pass (S1, B2)
-                 words and the head block overflows the bank.                                                      the model's cycle count.
+DR-4   serious   At ``LANE_CIN`` 6 or 7 a head output needs 3     Head weights packed 8 to a word at every size;   Synthesis of the lane at ``LANE_CIN`` 6; every   pass (B6)
+                 words and the head block overflows the bank.     a quad takes 3 steps at ``LANE_CIN`` 6.          bench run, with every head output of all four
+                                                                                                                   slices in the workload tile; the model's cycle
+                                                                                                                   count at 6.
 DR-5   serious   A core reset alone with index beats              ``rst_n`` also resets the entropy decoder;       Bench: core reset with 1, 10 and 16 index        pass (B2)
                  outstanding pairs every later symbol with the    ``ent_sym_ready`` also needs an outstanding      beats outstanding, then a full tile; a stray
                  wrong index.                                     index.                                           symbol after reset is refused.
@@ -93,9 +95,10 @@ SR-2   serious   A slow entropy decoder fills the pending FIFO    Credits: the s
                  elements are lost.                               otherwise all lanes wait.
 SR-3   serious   A core reset leaves the latents consumer in      ``rst_n`` is also the latents consumer's         Bench: core reset mid-tile, then a full tile     pass (B2)
                  mid-tile; every later tile is misaligned.        reset, stated in the interface specification.    checked from its first latents beat.
-SR-4   minor     At ``LANE_CIN`` 6 or 7 blocks have odd word      Each odd block is padded with a zero word; a     Not built: the RTL is built for ``LANE_CIN``     not built
-                 counts and a beat can span two blocks.           beat never spans two blocks (specification,      of 8, where every count is even.
-                                                                  section 4.4).
+SR-4   minor     At ``LANE_CIN`` 6 or 7 blocks have odd word      Each odd block is padded with a zero word; a     Bench: every run sends the weight stream in the  pass (B6)
+                 counts and a beat can span two blocks.           beat never spans two blocks (specification,      specification's order, with padding channels
+                                                                  section 4.4).                                    and the padding words of slices 0 and 3; the
+                                                                                                                   model's self-test checks the block sizes.
 SR-5   serious   The order of hyperprior beats and the half       Beat ``16p + r`` carries channels ``2p`` (bits   Bench: the hyperprior stream built from the      pass (B2)
                  that holds the lower channel were open.          127:0) and ``2p+1`` of row ``r`` (design         specification's order, against the model.
                                                                   specification, section 4.2).

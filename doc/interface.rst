@@ -127,8 +127,8 @@ The fields are listed below.
 Register     Bits     Field
 ===========  =======  ==========================================================
 ID           31:16    0x1DEC
-ID           15:8     ``LANE_CIN``, input channels per lane step (8)
-ID           7:0      multipliers per lane, ``4*LANE_CIN`` (32)
+ID           15:8     ``LANE_CIN``, input channels per lane step (6)
+ID           7:0      multipliers per lane, ``4*LANE_CIN`` (24)
 BRIDGE       0        1 while the bridge sees the core in reset
 CONTROL      0        enable: start tiles while 1
 STATUS       0        busy: from the start of a tile to its last latents beat

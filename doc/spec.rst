@@ -165,24 +165,38 @@ Lane ``l`` owns hidden channels ``16*l`` to ``16*l + 15``.
 3.2 Convolution phase
 ---------------------
 
+A lane takes ``LANE_CIN = 6`` input channels in each multiply step. The
+input channels of a slice form ``G = ceil(Cin/6)`` groups (11, 16, 22 and 27
+for slices 0 to 3), and group ``g`` holds channels ``6g`` to ``6g+5``.
+Channels at or above ``Cin`` in the last group are padding channels
+(channels 64 and 65 of slice 0, 128 to 131 of slice 2, 160 and 161 of
+slice 3). Their activations are 0 and their weights are 0.
+
 For each of its 16 hidden channels (block ``j`` = 0 to 15, hidden channel
 ``16*l + j``) a lane runs one weight block. A block first reads its bias word
-and its requantization word, and then, for each input-channel group
-``g = 0 .. Cin/8 - 1``, each kernel row ``dy``, each position quad ``q``
-(positions ``4q`` to ``4q+3``) and each kernel column ``dx``, one weight word
-of 8 int8 weights. In that cycle the lane's 32 multipliers form the
-products for 4 positions and 8 input channels and add them into the 4
-accumulators of quad ``q``. Each weight word is read four times, once for
-each quad. A block takes ``2 + 36*Cin/8`` cycles (290 to 722). After the
+and its requantization word, and then, for each group ``g = 0 .. G-1``, each
+kernel row ``dy``, each position quad ``q`` (positions ``4q`` to ``4q+3``)
+and each kernel column ``dx``, one weight word of 6 int8 weights. In that
+cycle the lane's 24 multipliers form the products for 4 positions and 6
+input channels and add them into the 4 accumulators of quad ``q``. Each
+weight word is read four times, once for each quad. A block takes ``36*G``
+multiply steps (396, 576, 792 and 972) and ``2 + 36*G`` cycles. After the
 last step of quad 3 the 16 accumulators are requantized, one per cycle, into
 the lane's hidden store (16 channels x 16 positions x 8 bits).
 
 Activations reach the lanes as channel-rows. A channel-row is one channel at
 the 16 positions of one tile row (128 bits, position ``p`` in bits
 ``8p+7:8p``). The activation window of group ``g`` and kernel row ``dy``
-holds channels ``8g`` to ``8g+7`` at row ``y + dy - 1`` (all zero outside the
-tile). It is sent as 4 broadcast beats of two channel-rows. Each lane holds
-two windows, one in use for 12 cycles while the other fills.
+holds channels ``6g`` to ``6g+5`` at row ``y + dy - 1`` (all zero outside the
+tile). It is sent as 3 broadcast beats, which carry the channel pairs ``3g``,
+``3g+1`` and ``3g+2`` (pair ``m`` is channels ``2m`` and ``2m+1``). Each lane
+holds two windows, one in use for 12 cycles while the other fills in 3.
+
+A pair never spans two buffers, because 64 and every slice boundary are
+even, but a group can take pairs from two buffers. In slice 1, for example,
+group 10 holds hyperprior channels 60 to 63 and channels 0 and 1 of slice 0.
+A pair made of padding channels reads no SRAM, and its window slot is filled
+with zeros.
 
 3.3 Head phase
 --------------
@@ -190,19 +204,22 @@ two windows, one in use for 12 cycles while the other fills.
 For each output ``o = 0 .. 95`` (in the order of section 2.3) each lane reads
 the output's two head weight words, and the lane whose ``head_bias_en`` the
 sequencer raises (lane ``o mod 4``) also reads the output's bias word. The
-lane then runs 4 quads of 2 cycles. In each cycle 8 hidden channels (0 to 7,
-then 8 to 15) at the quad's 4 positions are multiplied by 8 head weights and
-summed. After the second cycle the lane sends the 4 partial sums of the
-quad. A lane that does not own the bias starts each quad from 0. An output
-takes 8 cycles, so a head phase takes 768 cycles. The head phase starts at
-least 32 cycles after the last convolution step of the row, so that the last
-block's requantization has reached the hidden store.
+lane then runs 4 quads of 3 cycles. In step ``i`` (0 to 2) of a quad the
+hidden channels ``6i`` to ``6i+5`` that are below 16 are multiplied at the
+quad's 4 positions by their head weights and summed. Step 2 uses channels 12
+to 15 on multiplier columns 0 to 3, and columns 4 and 5 add 0. After the
+third step the lane sends the 4 partial sums of the quad. A lane that does
+not own the bias starts each quad from 0. An output takes 12 cycles, so a
+head phase takes 1,152 cycles. The head phase starts at least 32 cycles
+after the last convolution step of the row, so that the last block's
+requantization has reached the hidden store.
 
 The gather unit adds the four lanes' partial sums (wrap24), requantizes them
 with the slice's head registers and collects mean, scale and lrp of one
 channel. After output ``3c + 2`` it sends the channel's 16 elements to the
 reconstruction unit as two beats of 8 elements (positions 0 to 7, then 8 to
-15).
+15). A channel thus reaches the reconstruction unit every 36 cycles while the
+head phase runs unstalled.
 
 3.4 Pending credits
 -------------------
@@ -324,16 +341,30 @@ carries that lane's words ``2*(i div 4)`` (bits 63:0) and ``2*(i div 4) + 1``
 (bits 127:64). A beat never spans two blocks. The whole set of weights is
 sent again for every row.
 
-Words of lane ``l`` in convolution block ``j`` (``G = Cin/8`` groups,
-``9G + 2`` words, 74 to 182):
+Words of lane ``l`` in convolution block ``j`` (``G = ceil(Cin/6)`` groups)
+are given below. Byte ``k`` runs from 0 to 5, and a padding channel's byte is
+0. When ``9G + 2`` is odd (slices 0 and 3), word ``9G + 2`` is a padding
+word of zeros. It is written into the bank and never read.
 
 ==================  ===============================================================
 Word                Content
 ==================  ===============================================================
 0                   bias ``B[16l+j]`` in bits 23:0
 1                   ``Mc[16l+j]`` in bits 15:0, ``Sc[16l+j]`` in bits 20:16
-``2+9g+3dy+dx``     byte ``k`` (bits ``8k+7:8k``) is ``W[16l+j][8g+k][dy][dx]``
+``2+9g+3dy+dx``     byte ``k`` (bits ``8k+7:8k``) is ``W[16l+j][6g+k][dy][dx]``
+``9G+2``            0, in slices 0 and 3 only
 ==================  ===============================================================
+
+The table below gives the resulting block sizes.
+
+=======  ===  ===========  ==========================
+Slice    G    Words        Beats, four lanes
+=======  ===  ===========  ==========================
+0        11   102          204
+1        16   146          292
+2        22   200          400
+3        27   246          492
+=======  ===  ===========  ==========================
 
 Words of lane ``l`` in the head block (216 words):
 
@@ -345,14 +376,10 @@ Word                Content
 ``192 + i``         bias ``HB[4i + l]`` in bits 23:0 (``i`` = 0 to 23)
 ==================  ==========================================================
 
-Bits that the tables leave out are sent as 0 and ignored. A convolution
-block is ``2*(9G+2)`` beats (148 to 364) and a head block 432 beats, so a
-row of slice ``s`` is ``16*(18G + 4) + 432`` beats and a tile 289,792 beats.
-
-With ``LANE_CIN`` of 6 or 7 a lane's block can have an odd word count. The
-stream then pads each such block with one zero word, so that a beat never
-spans two blocks. The RTL is built for ``LANE_CIN = 8``, where every count is
-even.
+Bits that the tables leave out (bits 63:48 of a convolution weight word
+among them) are sent as 0 and ignored. A head block is 432 beats, so a row is
+16 convolution blocks and 432 beats (3,696, 5,104, 6,832 and 8,304 beats for
+slices 0 to 3) and a tile 382,976 beats.
 
 5. Partitions and their interfaces
 ==================================
@@ -388,7 +415,7 @@ Port                  Dir   Bits   Use
 ``mac_head``          in    1      common: 0 convolution, 1 head
 ``mac_quad``          in    2      common: position quad
 ``mac_dx``            in    2      common: kernel column (convolution)
-``mac_half``          in    1      common: channel half (head)
+``mac_half``          in    1      common: unused, driven 0
 ``mac_win``           in    1      common: window to read (convolution)
 ``mac_first``         in    1      common: first step of the quad's sum
 ``mac_last``          in    1      common: last step of the quad's sum
@@ -396,7 +423,7 @@ Port                  Dir   Bits   Use
 ``head_bias_en``      in    1      this lane owns the head bias being read
 ``act_valid``         in    1      common: activation beat
 ``act_win``           in    1      common: window to write
-``act_slot``          in    2      common: channel pair in the window
+``act_slot``          in    2      common: channel pair in the window, 0 to 2
 ``act_data``          in    256    common: channels ``2*slot`` (127:0), ``2*slot+1``
 ``psum_valid``        out   1      partial sums of one quad of a head output
 ``psum_data``         out   96     position ``p`` in bits ``24p+23:24p``
@@ -413,15 +440,17 @@ Cycle contract, for a command presented at the lane pins in cycle ``t``:
 * A convolution step reads the window ``mac_win`` as left by every
   activation beat presented up to cycle ``t+1``, and is not affected by beats
   presented from cycle ``t+2`` on.
-* A convolution step multiplies weight byte ``k`` by the window's channel
-  ``k`` at position ``4q+p+dx-1`` for position ``p`` of the quad (0 outside positions 0 to 15). A step with
+* A convolution step multiplies weight byte ``k`` (0 to 5) by the window's
+  channel ``k`` at position ``4q+p+dx-1`` for position ``p`` of the quad (0 outside positions 0 to 15). A step with
   ``mac_first`` starts from the block's bias. A step with ``mac_last`` makes
   the quad's 4 sums final. The ``mac_last`` step of quad 3 starts the
   requantization of all 16 sums with the block's requantization word into
   hidden channel ``mac_chan``, which is complete 32 cycles later.
-* A head step multiplies hidden channels ``8*half`` to ``8*half+7`` at
-  positions ``4q`` to ``4q+3`` by the head word ``half``. A head step with
-  ``mac_first`` and quad 0 starts a new output: the words and bias read since
+* The lane counts the 3 head steps of a quad from the step with
+  ``mac_first``. Multiplier column ``k`` of step ``i`` takes hidden channel
+  ``6i+k`` at positions ``4q`` to ``4q+3`` and byte ``(6i+k) mod 8`` of head
+  word half ``(6i+k) div 8``. Columns with ``6i+k >= 16`` add 0. The lane
+  ignores ``mac_half``. A head step with ``mac_first`` and quad 0 starts a new output: the words and bias read since
   the previous output's first step become current. ``mac_first`` starts the
   quad's sum from the current bias. ``mac_last`` sends the quad's 4 sums on
   ``psum_data``, with ``psum_valid`` high in cycle ``t+8``.
@@ -457,8 +486,10 @@ Port                  Dir   Bits   Use
 ====================  ====  =====  ==============================================
 
 ``rc_valid`` has no ready. The credits of section 3.4 keep the pending FIFO
-from overflowing. ``ent_idx_valid`` and ``ent_sym_ready`` are gated by
-``rst_n``, so they fall as soon as the reset is asserted.
+from overflowing. The top gates ``ent_idx_valid`` and ``ent_sym_ready`` at
+its east pins with a reset register of its own, which is cleared by the
+core reset pin, so both fall as soon as the reset is asserted. The unit
+counts a transfer only while its ``rst_n`` is high.
 
 6. Clocks, resets and modes
 ===========================
@@ -501,25 +532,28 @@ Chain          Flops
 7. Throughput
 =============
 
-A lane has ``4*LANE_CIN`` multipliers (32 at ``LANE_CIN = 8``). The ideal
-cycle count of a tile is the number of multiply steps, listed below for
-four lanes of 32.
+A lane has ``4*LANE_CIN`` multipliers, which is 24 at ``LANE_CIN = 6``. The
+ideal cycle count of a tile is the number of multiply steps, padding
+channels included. It is ``16*16*36*G`` for the convolutions of a slice and
+``16*96*12`` for its heads, listed below for four lanes of 24.
 
-=======  ==============  ====================  ======================
-Slice    Input channels  MACs per position     Ideal cycles per tile
-=======  ==============  ====================  ======================
-0        64              36,864 + 6,144        86,016
-1        96              55,296 + 6,144        122,880
-2        128             73,728 + 6,144        159,744
-3        160             92,160 + 6,144        196,608
-Total                    282,624               565,248
-=======  ==============  ====================  ======================
+=======  ==============  ====================  =====  ======================
+Slice    Input channels  MACs per position     G      Ideal cycles per tile
+=======  ==============  ====================  =====  ======================
+0        64              36,864 + 6,144        11     119,808
+1        96              55,296 + 6,144        16     165,888
+2        128             73,728 + 6,144        22     221,184
+3        160             92,160 + 6,144        27     267,264
+Total                    282,624                      774,144
+=======  ==============  ====================  =====  ======================
 
-The limit is 640,000 cycles a tile at 32 MACs a lane, so 74,752 cycles (13%)
-remain for the two bias reads of each block (2,048 a tile), the
-requantization gap before each head phase (at least 2,048), the slice-0
-head-block load (about 2,304), window and pipeline fills, and stalls for
-credits and scoreboard waits.
+The limit is 640,000 cycles a tile at 32 MACs a lane and scales inversely
+with the MACs, so it is 853,333 cycles at 24. Sign-off holds
+``tile_cycles * lane_macs / 32`` from the testbench to 640,000. That leaves
+79,189 cycles (10% of the ideal count) for the two bias reads of each block
+(2,048 a tile), the requantization gap before each head phase (at least
+2,048), the slice-0 head-block load (at most 576), window and pipeline
+fills, and stalls for credits and scoreboard waits.
 
 8. Floorplan, layers and power
 ==============================

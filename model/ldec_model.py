@@ -18,6 +18,8 @@ ROWS = 16
 POSITIONS = 16
 TABLE_ENTRIES = 64
 LANES = 4
+LANE_CIN = 6
+HEAD_BLOCK_WORDS = 216
 KNOTS = np.array([0, 59, 97, 116, 123, 126, 127, 128, 128], dtype=np.int64)
 
 HYPER_BEATS = 512
@@ -27,6 +29,16 @@ LATENT_BEATS = 1024
 
 def input_channels(slice_number):
     return HYPER_CHANNELS + SLICE_CHANNELS * slice_number
+
+
+def channel_groups(slice_number, lane_cin=LANE_CIN):
+    return -(-input_channels(slice_number) // lane_cin)
+
+
+def conv_block_length(slice_number, lane_cin=LANE_CIN):
+    """Words of one lane's convolution block, the padding word included."""
+    words = 9 * channel_groups(slice_number, lane_cin) + 2
+    return words + words % 2
 
 
 # =============================================================================
@@ -272,19 +284,30 @@ def describe_latent_beat(number):
 # Weight stream
 # =============================================================================
 
-def conv_block_words(params, slice_number, lane, block):
+def conv_block_words(params, slice_number, lane, block, lane_cin=LANE_CIN):
     channel = 16 * lane + block
     weights = params.conv_weight[slice_number][channel]
-    groups = weights.shape[0] // 8
+    cin = weights.shape[0]
+    groups = channel_groups(slice_number, lane_cin)
+
+    # padding channels carry zero weights
+    padded = np.zeros((groups * lane_cin, 3, 3), dtype=np.int64)
+    padded[:cin] = weights
+
     words = [
         int(params.conv_bias[slice_number][channel]) & 0xFFFFFF,
         (int(params.conv_shift[slice_number][channel]) << 16)
         | int(params.conv_multiplier[slice_number][channel]),
     ]
     for group in range(groups):
+        first = lane_cin * group
         for dy in range(3):
             for dx in range(3):
-                words.append(pack(weights[8 * group:8 * group + 8, dy, dx], 8))
+                words.append(pack(padded[first:first + lane_cin, dy, dx], 8))
+
+    # padding word of an odd block
+    if len(words) % 2:
+        words.append(0)
     return words
 
 
@@ -301,10 +324,9 @@ def head_block_words(params, slice_number, lane):
 
 
 def deal(lane_words):
-    # A block with an odd word count gets one zero word so no beat spans blocks.
     for words in lane_words:
-        if len(words) % 2:
-            words.append(0)
+        if len(words) % 2 or len(words) != len(lane_words[0]):
+            raise ValueError("lane blocks must have one even word count")
     beats = []
     for pair in range(len(lane_words[0]) // 2):
         for lane in range(LANES):
@@ -313,30 +335,45 @@ def deal(lane_words):
     return beats
 
 
-def weight_beats(params):
+def weight_beats(params, lane_cin=LANE_CIN):
     """The 128-bit weight beats of one tile, in stream order."""
     beats = []
     for s in range(SLICES):
         row_beats = []
         for block in range(16):
-            row_beats += deal([conv_block_words(params, s, lane, block) for lane in range(LANES)])
+            lane_words = [conv_block_words(params, s, lane, block, lane_cin) for lane in range(LANES)]
+            row_beats += deal(lane_words)
         row_beats += deal([head_block_words(params, s, lane) for lane in range(LANES)])
         beats += row_beats * ROWS
     return beats
+
+
+def row_weight_beats(slice_number, lane_cin=LANE_CIN):
+    return 16 * 2 * conv_block_length(slice_number, lane_cin) + 2 * HEAD_BLOCK_WORDS
 
 
 # =============================================================================
 # Cycle estimate
 # =============================================================================
 
-def tile_cycles(lane_cin=8):
+def ideal_cycles(lane_cin=LANE_CIN):
+    """Multiply steps of one tile, padding channels included."""
+    quad_cycles = -(-16 // lane_cin)
+    total = 0
+    for s in range(SLICES):
+        total += ROWS * 16 * 36 * channel_groups(s, lane_cin)
+        total += ROWS * HEAD_OUTPUTS * 4 * quad_cycles
+    return total
+
+
+def tile_cycles(lane_cin=LANE_CIN):
     """Cycles from the first hyperprior beat to the last latents beat of one
     tile, started from idle with prompt neighbours.
 
     Assumptions:
     - hyperprior at one beat a cycle, then 2 cycles to write the buffer and
       2 to start the tile; weights for the first blocks load meanwhile
-    - first activation window: 4 beats plus 4 broadcast stages
+    - first activation window: LANE_CIN/2 beats plus 4 broadcast stages
     - blocks run back to back (2 + 36*G cycles), weights and windows double
       buffered; the next row's first window fills during the head phase
     - head phase starts 32 cycles after the last convolution step, and not
@@ -350,10 +387,10 @@ def tile_cycles(lane_cin=8):
       back (2), write and latents-out (8)
     """
     hyper_load = HYPER_BEATS + 2 + 2
-    first_window = 8
+    first_window = -(-lane_cin // 2) + 4
     quad_cycles = -(-16 // lane_cin)
     head_phase = HEAD_OUTPUTS * 4 * quad_cycles
-    head_load = 2 * 216 + 3
+    head_load = 2 * HEAD_BLOCK_WORDS + 3
     requant_gap = 32
     tail = 28
 
@@ -361,8 +398,7 @@ def tile_cycles(lane_cin=8):
                  "convolution": 0, "requant_gap": 0, "head_load_wait": 0,
                  "head": 0, "tail": tail}
     for s in range(SLICES):
-        groups = -(-input_channels(s) // lane_cin)
-        block = 2 + 36 * groups
+        block = 2 + 36 * channel_groups(s, lane_cin)
         wait = max(0, head_load - (block + requant_gap))
         breakdown["convolution"] += ROWS * 16 * block
         breakdown["requant_gap"] += ROWS * requant_gap
@@ -627,7 +663,7 @@ def self_test():
     index = np.zeros((SLICES, SLICE_CHANNELS, ROWS, POSITIONS), dtype=np.int64)
     index[1][2][3][9] = 63
     expect("index beat place", element_beats(index, 6)[((1 * 16 + 3) * 32 + 2) * 2 + 1], 63 << 6)
-    expect("lane cin 8 block", conv_block_count_check(), 1)
+    stream_checks(expect)
 
     for line in failures:
         print("FAIL", line)
@@ -635,24 +671,63 @@ def self_test():
     return len(failures)
 
 
-def conv_block_count_check():
+def stream_parameters():
     params = Parameters()
+    rng = np.random.default_rng(7)
     for s in range(SLICES):
         cin = input_channels(s)
-        params.conv_weight[s] = np.zeros((HIDDEN, cin, 3, 3), dtype=np.int64)
+        params.conv_weight[s] = rng.integers(-128, 128, (HIDDEN, cin, 3, 3))
         params.conv_bias[s] = np.arange(HIDDEN, dtype=np.int64) - 32
         params.conv_multiplier[s] = np.zeros(HIDDEN, dtype=np.int64)
         params.conv_shift[s] = np.zeros(HIDDEN, dtype=np.int64)
         params.head_weight[s] = np.zeros((HEAD_OUTPUTS, HIDDEN), dtype=np.int64)
         params.head_bias[s] = np.arange(HEAD_OUTPUTS, dtype=np.int64)
+    return params
+
+
+def stream_checks(expect):
+    params = stream_parameters()
+
+    # block and row sizes
+    expect("groups at 6", [channel_groups(s) for s in range(SLICES)], [11, 16, 22, 27])
+    expect("block words at 6", [conv_block_length(s) for s in range(SLICES)], [102, 146, 200, 246])
+    expect("block words built", [len(conv_block_words(params, s, 1, 3)) for s in range(SLICES)],
+           [102, 146, 200, 246])
+    expect("row beats at 6", [row_weight_beats(s) for s in range(SLICES)], [3696, 5104, 6832, 8304])
+    expect("block words at 8", [conv_block_length(s, 8) for s in range(SLICES)], [74, 110, 146, 182])
+    expect("row beats at 8", [row_weight_beats(s, 8) for s in range(SLICES)], [2800, 3952, 5104, 6256])
+
+    # weight bytes, padding channels and padding word
+    words = conv_block_words(params, 0, 2, 5)
+    weights = params.conv_weight[0][37]
+    expect("slice 0 word 2+9*3+3+2", unpack(words[2 + 27 + 3 + 2], 8, 8),
+           weights[18:24, 1, 2].tolist() + [0, 0])
+    expect("slice 0 last group", unpack(words[2 + 90 + 8], 8, 8),
+           weights[60:64, 2, 2].tolist() + [0, 0, 0, 0])
+    expect("slice 0 padding word", words[101], 0)
+    words = conv_block_words(params, 3, 0, 0)
+    expect("slice 3 last group", unpack(words[2 + 234], 8, 8),
+           params.conv_weight[3][0][156:160, 0, 0].tolist() + [0, 0, 0, 0])
+    expect("slice 3 padding word", words[245], 0)
+    words = conv_block_words(params, 1, 3, 15)
+    expect("slice 1 group 10 spans buffers", unpack(words[2 + 90], 8, 6),
+           params.conv_weight[1][63][60:66, 0, 0].tolist())
+    expect("bits 63:48 zero", max(word >> 48 for word in words[2:]), 0)
+
+    # beats of a tile at 6 and at 8
     beats = weight_beats(params)
-    slice0_row = 16 * (18 * 8 + 4) + 432
-    head_start = 16 * (18 * 8 + 4)
-    good = (len(beats) == 289792
-            and beats[1] == (0xFFFFF0 | 0)
-            and beats[head_start + 4 * 96 + 1] == (1 | (5 << 64))
-            and beats[slice0_row] == beats[0])
-    return int(good)
+    slice0_row = row_weight_beats(0)
+    expect("tile beats at 6", len(beats), 382976)
+    expect("lane 1 bias beat", beats[1] & 0xFFFFFF, 0xFFFFF0)
+    expect("slice 0 block 0 padding word, lane 3", int(beats[203] >> 64 == 0 and beats[203] != 0), 1)
+    expect("slice 0 block 1 lane 0 bias", beats[204] & 0xFFFFFF, 0xFFFFE1)
+    expect("head bias beat", int(beats[16 * 204 + 4 * 96 + 1] == 1 | (5 << 64)), 1)
+    expect("rows repeat", int(beats[slice0_row] == beats[0]), 1)
+    expect("tile beats at 8", len(weight_beats(params, 8)), 289792)
+
+    # cycle figures
+    expect("ideal cycles", [ideal_cycles(), ideal_cycles(8)], [774144, 565248])
+    expect("cycle estimate within bound", int(tile_cycles()[0] * 24 <= 640000 * 32), 1)
 
 
 # =============================================================================

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ldec_bridge #(
-    parameter int LANE_CIN = 8
+    parameter int LANE_CIN = 6
 ) (
     input  logic        cfg_clk,
     input  logic        cfg_rst_n,

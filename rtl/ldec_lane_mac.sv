@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ldec_lane_mac #(
-    parameter int LANE_CIN = 8
+    parameter int LANE_CIN = 6
 ) (
     input  logic                                clk,
     input  logic                                rst_n,
@@ -75,9 +75,13 @@ module ldec_lane_mac #(
             head_step_2 <= {1'b0, step_half};
         end
     end else begin : g_counted_step
-        // Narrower lanes walk three steps a quad from mac_first on
+        // Narrower lanes walk three steps a quad from mac_first on, and
+        // mac_half carries nothing
         logic [1:0] head_count;
         logic [1:0] head_step_1;
+        logic       unused_half;
+
+        assign unused_half = step_half;
 
         assign head_step_1 = step_first ? 2'd0 : head_count;
 
@@ -115,12 +119,12 @@ module ldec_lane_mac #(
         source_2        = '0;
         weight_source_2 = '0;
         if (valid_2 && !head_2) begin
-            source_2[12*window_2 + 3*quad_2 + dx_2] = 1'b1;
-            weight_source_2[0]                       = 1'b1;
+            source_2[12*int'(window_2) + 3*int'(quad_2) + int'(dx_2)] = 1'b1;
+            weight_source_2[0]                                         = 1'b1;
         end
         if (valid_2 && head_2) begin
-            source_2[24 + 4*head_step_2 + quad_2] = 1'b1;
-            weight_source_2[1 + head_step_2]       = 1'b1;
+            source_2[24 + 4*int'(head_step_2) + int'(quad_2)] = 1'b1;
+            weight_source_2[1 + int'(head_step_2)]            = 1'b1;
         end
     end
 
@@ -245,6 +249,13 @@ module ldec_lane_mac #(
         end
 
         assign weight_3[k] = weight;
+    end
+
+    // Weight bytes beyond LANE_CIN are sent as zero and not read
+    if (LANE_CIN < 8) begin : g_spare_bytes
+        logic [63:8*LANE_CIN] unused_bytes;
+
+        assign unused_bytes = conv_weight[63:8*LANE_CIN];
     end
 
     always_ff @(posedge clk) begin
@@ -389,7 +400,7 @@ module ldec_lane_mac #(
 
     always_ff @(posedge clk) begin
         for (int quad = 0; quad < 4; quad++) begin
-            if (valid_6 && quad_6 == quad) begin
+            if (valid_6 && quad_6 == 2'(quad)) begin
                 accumulator[quad] <= total_6;
             end
         end

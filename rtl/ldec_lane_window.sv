@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ldec_lane_window #(
-    parameter int LANE_CIN = 8
+    parameter int LANE_CIN = 6
 ) (
     input  logic                                clk,
     input  logic                                test_mode,

@@ -151,17 +151,22 @@ module ldec_latents_out (
     assign pop       = out_valid_q && lat_ready && rst_n;
     assign move      = (!out_valid_q || pop) && (complete_q != 2'd0);
 
+    // The gate opens whenever a complete beat waits, which covers every move.
+    // lat_ready only selects the register's input, because it arrives late
+    // and the gate's enable is due early.
     logic out_clk;
 
     ldec_clock_gate u_out_gate (
         .clk       (clk),
-        .enable    (move),
+        .enable    (complete_q != 2'd0),
         .test_mode (test_mode),
         .gated_clk (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-        lat_data <= entry_q[read_entry_q];
+        if (move) begin
+            lat_data <= entry_q[read_entry_q];
+        end
     end
 
     assign held_d      = held_q + {1'b0, pair_done} - {1'b0, move};

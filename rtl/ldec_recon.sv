@@ -78,8 +78,9 @@ module ldec_recon (
     // Reset register
     // ------------------------------------------------------------------------
 
-    // The port gating takes rst_n straight from the pin, while the unit's own
-    // flops take this registered copy, so the pin net drives only a few gates.
+    // The output gate of rec_valid and the entropy handshakes take rst_n
+    // straight from the pin, while the unit's own flops take this registered
+    // copy, so the pin net drives only a few gates.
     always_ff @(posedge clk) begin
         reset_q <= rst_n;
     end

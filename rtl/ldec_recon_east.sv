@@ -51,6 +51,15 @@ module ldec_recon_east (
     logic [4:0]  outstanding;
     logic        symbol_ready_q;
 
+    // The top gates ent_idx_valid and ent_sym_ready with a reset register of
+    // its own beside the east pins. A transfer is counted here only while
+    // port_rst_n is high, which is exactly when that gate is open.
+    logic        index_accept;
+    logic        symbol_accept;
+
+    assign index_accept  = index_valid_q && ent_idx_ready && port_rst_n;
+    assign symbol_accept = ent_sym_valid && symbol_ready_q && port_rst_n;
+
     // ------------------------------------------------------------------------
     // Index output register and spare
     // ------------------------------------------------------------------------
@@ -94,11 +103,11 @@ module ldec_recon_east (
         if (!rst_n) begin
             index_sent_q <= 1'b0;
         end else begin
-            index_sent_q <= ent_idx_valid && ent_idx_ready;
+            index_sent_q <= index_accept;
         end
     end
 
-    assign ent_idx_valid = index_valid_q && port_rst_n;
+    assign ent_idx_valid = index_valid_q;
     assign ent_idx_data  = index_data_q;
 
     // ------------------------------------------------------------------------
@@ -109,7 +118,7 @@ module ldec_recon_east (
         if (!rst_n) begin
             symbol_valid_q <= 1'b0;
         end else begin
-            symbol_valid_q <= ent_sym_valid && ent_sym_ready;
+            symbol_valid_q <= symbol_accept;
         end
     end
 
@@ -147,7 +156,7 @@ module ldec_recon_east (
         end
     end
 
-    assign ent_sym_ready = symbol_ready_q && port_rst_n;
+    assign ent_sym_ready = symbol_ready_q;
 
     // ------------------------------------------------------------------------
     // Assertions
@@ -155,7 +164,7 @@ module ldec_recon_east (
 
     always_ff @(posedge clk) begin
         if (rst_n && checks_armed) begin
-            assert (!(ent_sym_valid && ent_sym_ready) || (outstanding != 5'd0));
+            assert (!symbol_accept || (outstanding != 5'd0));
             assert (outstanding <= 5'd16);
         end
     end

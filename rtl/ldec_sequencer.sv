@@ -76,7 +76,7 @@ module ldec_sequencer #(
     logic [7:0] wbase_q;
     logic [6:0] output_q;
     logic [1:0] head_kind_q;
-    logic       half_q;
+    logic [1:0] head_step_q;
     logic [5:0] gap_q;
     logic [1:0] pre_q;
     logic [4:0] credits_q;
@@ -94,7 +94,7 @@ module ldec_sequencer #(
     logic [7:0] wbase_d;
     logic [6:0] output_d;
     logic [1:0] head_kind_d;
-    logic       half_d;
+    logic [1:0] head_step_d;
     logic [5:0] gap_d;
     logic [1:0] pre_d;
 
@@ -115,8 +115,19 @@ module ldec_sequencer #(
     logic       step;
     logic       take_credits;
     logic [6:0] next_output;
+    logic [4:0] final_group;
 
-    assign last_group  = (group_q == {1'b0, slice_q, 2'b11} + 5'd4);
+    // Groups of six input channels: 11, 16, 22 and 27 a slice
+    always_comb begin
+        case (slice_q)
+            2'd0:    final_group = 5'd10;
+            2'd1:    final_group = 5'd15;
+            2'd2:    final_group = 5'd21;
+            default: final_group = 5'd26;
+        endcase
+    end
+
+    assign last_group  = (group_q == final_group);
     assign next_output = output_q + 7'd1;
 
     // ------------------------------------------------------------------------
@@ -138,7 +149,7 @@ module ldec_sequencer #(
         wbase_d      = wbase_q;
         output_d     = output_q;
         head_kind_d  = head_kind_q;
-        half_d       = half_q;
+        head_step_d  = head_step_q;
         gap_d        = gap_q;
         pre_d        = pre_q;
 
@@ -268,25 +279,25 @@ module ldec_sequencer #(
                         output_d     = 7'd0;
                         head_kind_d  = 2'd0;
                         quad_d       = 2'd0;
-                        half_d       = 1'b0;
+                        head_step_d  = 2'd0;
                         state_d      = HEAD_RUN;
                     end
                 endcase
             end
 
-            // Eight steps an output, next output's reads in the first three
+            // Twelve steps an output, next output's reads in the first four
             HEAD_RUN: begin
-                step = (quad_q != 2'd0) || half_q || (head_kind_q != 2'd0) || (credits_q >= 5'd2);
+                step = (quad_q != 2'd0) || (head_step_q != 2'd0) || (head_kind_q != 2'd0) || (credits_q >= 5'd2);
                 if (step) begin
-                    take_credits = (quad_q == 2'd0) && !half_q && (head_kind_q == 2'd0);
+                    take_credits = (quad_q == 2'd0) && (head_step_q == 2'd0) && (head_kind_q == 2'd0);
                     mac_en    = 1'b1;
                     mac_head  = 1'b1;
-                    mac_first = !half_q;
-                    mac_last  = half_q;
+                    mac_first = (head_step_q == 2'd0);
+                    mac_last  = (head_step_q == 2'd2);
 
-                    if ((quad_q == 2'd0) && (output_q != 7'd95)) begin
+                    if ((quad_q == 2'd0) && (head_step_q != 2'd2) && (output_q != 7'd95)) begin
                         rd_en = 1'b1;
-                        if (!half_q) begin
+                        if (head_step_q == 2'd0) begin
                             rd_addr = {next_output, 1'b0};
                             rd_dest = DEST_HEAD_LO;
                         end else begin
@@ -294,16 +305,17 @@ module ldec_sequencer #(
                             rd_dest = DEST_HEAD_HI;
                         end
                     end
-                    if ((quad_q == 2'd1) && !half_q && (output_q != 7'd95)) begin
+                    if ((quad_q == 2'd1) && (head_step_q == 2'd0) && (output_q != 7'd95)) begin
                         rd_en   = 1'b1;
                         rd_addr = 8'd192 + {3'd0, next_output[6:2]};
                         rd_dest = DEST_HEAD_BIAS;
                         bias_lane[next_output[1:0]] = 1'b1;
                     end
 
-                    half_d = ~half_q;
-                    if (half_q) begin
-                        quad_d = quad_q + 2'd1;
+                    head_step_d = head_step_q + 2'd1;
+                    if (head_step_q == 2'd2) begin
+                        head_step_d = 2'd0;
+                        quad_d      = quad_q + 2'd1;
                         if (quad_q == 2'd3) begin
                             output_d    = next_output;
                             head_kind_d = (head_kind_q == 2'd2) ? 2'd0 : head_kind_q + 2'd1;
@@ -357,7 +369,7 @@ module ldec_sequencer #(
             wbase_q     <= 8'd2;
             output_q    <= 7'd0;
             head_kind_q <= 2'd0;
-            half_q      <= 1'b0;
+            head_step_q <= 2'd0;
             gap_q       <= 6'd0;
             pre_q       <= 2'd0;
         end else begin
@@ -375,7 +387,7 @@ module ldec_sequencer #(
             wbase_q     <= wbase_d;
             output_q    <= output_d;
             head_kind_q <= head_kind_d;
-            half_q      <= half_d;
+            head_step_q <= head_step_d;
             gap_q       <= gap_d;
             pre_q       <= pre_d;
         end
@@ -424,9 +436,10 @@ module ldec_sequencer #(
     logic [CMD_BITS-1:0] cmd_d;
 
     // Field order: rd_en, rd_bank, rd_addr, rd_dest, mac_en, mac_head,
-    // mac_quad, mac_dx, mac_half, mac_win, mac_first, mac_last, mac_chan
+    // mac_quad, mac_dx, mac_half, mac_win, mac_first, mac_last, mac_chan.
+    // The lanes count their own head steps, so mac_half stays 0.
     assign cmd_d = {rd_en, bank_q, rd_addr, rd_dest, mac_en, mac_head, quad_q, dx_q,
-                    half_q, win_q, mac_first, mac_last, block_q};
+                    1'b0, win_q, mac_first, mac_last, block_q};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

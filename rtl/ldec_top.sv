@@ -34,7 +34,7 @@ module ldec_top (
     output logic [6:0]   scan_out
 );
 
-    localparam int LANE_CIN = 8;
+    localparam int LANE_CIN = 6;
     localparam int CMD_BITS = 27;
 
     // ------------------------------------------------------------------------
@@ -62,6 +62,7 @@ module ldec_top (
     // does not cross the die from the synchronizer in the output budget.
     logic north_rst_n;
     logic south_rst_n;
+    logic east_rst_n;
     logic recon_rst_n;
 
     ldec_reset_retime u_north_reset (
@@ -76,6 +77,16 @@ module ldec_top (
         .async_rst_n (rst_n),
         .sync_rst_n  (core_rst_n),
         .edge_rst_n  (south_rst_n)
+    );
+
+    // The entropy outputs are gated here, from a register of their own beside
+    // the east pins. Gated inside the unit from u_recon_reset, they had a
+    // path through the unit that missed the output budget.
+    ldec_reset_retime u_east_reset (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .sync_rst_n  (core_rst_n),
+        .edge_rst_n  (east_rst_n)
     );
 
     ldec_reset_retime u_recon_reset (
@@ -606,6 +617,8 @@ module ldec_top (
     logic        lat_space;
     logic        rec_valid;
     logic [63:0] rec_data;
+    logic        ent_idx_valid_q;
+    logic        ent_sym_ready_q;
 
     ldec_recon u_recon (
         .clk           (clk),
@@ -626,13 +639,16 @@ module ldec_top (
         .tbl_addr      (tbl_addr),
         .tbl_wdata     (tbl_wdata),
         .tbl_rdata     (tbl_rdata),
-        .ent_idx_valid (ent_idx_valid),
+        .ent_idx_valid (ent_idx_valid_q),
         .ent_idx_ready (ent_idx_ready),
         .ent_idx_data  (ent_idx_data),
         .ent_sym_valid (ent_sym_valid),
-        .ent_sym_ready (ent_sym_ready),
+        .ent_sym_ready (ent_sym_ready_q),
         .ent_sym_data  (ent_sym_data)
     );
+
+    assign ent_idx_valid = ent_idx_valid_q & east_rst_n;
+    assign ent_sym_ready = ent_sym_ready_q & east_rst_n;
 
     // ------------------------------------------------------------------------
     // Symbol writer and latents out

@@ -40,8 +40,21 @@ module ldec_weight_dealer (
     assign accept     = wgt_valid && ready_q && rst_n;
     assign head_block = block_q[4];
 
-    // Convolution block of slice s is 148 + 72*s beats, the head block 432
-    assign last_beat = head_block ? 9'd431 : 9'd147 + {1'b0, slice_q, 6'd0} + {3'd0, slice_q, 3'd0};
+    // Convolution blocks of 204, 292, 400 and 492 beats, padding words
+    // included, and the head block of 432
+    always_comb begin
+        if (head_block) begin
+            last_beat = 9'd431;
+        end else begin
+            case (slice_q)
+                2'd0:    last_beat = 9'd203;
+                2'd1:    last_beat = 9'd291;
+                2'd2:    last_beat = 9'd399;
+                default: last_beat = 9'd491;
+            endcase
+        end
+    end
+
     assign block_end = accept && (beat_q == last_beat);
 
     always_ff @(posedge clk) begin

@@ -168,6 +168,8 @@ module ldec_tb;
     localparam logic [15:0] CONTROL_ADDR = 16'h0100;
     localparam logic [15:0] STATUS_ADDR  = 16'h0104;
 
+    localparam logic [31:0] ID_VALUE     = {16'h1DEC, 8'(LANE_CIN), 8'(LANE_MACS)};
+
     function automatic logic [15:0] scale_addr(int entry);
         return 16'h0200 + 16'(4 * entry);
     endfunction
@@ -349,8 +351,8 @@ module ldec_tb;
         logic [31:0] id;
         u_reg.read_register(ID_ADDR, id);
         check(id[31:16] == 16'h1DEC, $sformatf("ID reads 0x%h, expected 0x1DEC in bits 31:16", id));
-        check(id[15:8] == 8'd8, $sformatf("ID gives LANE_CIN %0d; the weight stream is built for 8", id[15:8]));
-        check(id[7:0] == 8'(4 * id[15:8]), $sformatf("ID gives %0d multipliers per lane for LANE_CIN %0d", id[7:0], id[15:8]));
+        check(id[15:8] == 8'(LANE_CIN), $sformatf("ID gives LANE_CIN %0d; the weight stream is built for %0d", id[15:8], LANE_CIN));
+        check(id[7:0] == 8'(LANE_MACS), $sformatf("ID gives %0d multipliers per lane, expected %0d", id[7:0], LANE_MACS));
         $display("FIGURE lane_macs %0d", id[7:0]);
     endtask
 
@@ -567,7 +569,7 @@ module ldec_tb;
     // figures count from the first hyperprior beat after that reset.
     task automatic test_workload();
         load_case("base");
-        most_cycles = 800_000;
+        most_cycles = 1_100_000;
         first_reset();
         check_id();
         program_registers(1'b0, 1'b0);
@@ -577,8 +579,8 @@ module ldec_tb;
         u_ent.mode       = u_ent.FAST;
         workload_figures = 1'b1;
         expect_rows(1, 3);
-        wait_until(u_lat.beat, LAT_BEATS, 700_000, "latents beats of the first tile");
-        wait_expected(40_000, "index and latents beats of the second tile's first rows");
+        wait_until(u_lat.beat, LAT_BEATS, 950_000, "latents beats of the first tile");
+        wait_expected(55_000, "index and latents beats of the second tile's first rows");
         expect_status(1'b1, 1'b0, 1, "during the second tile");
     endtask
 
@@ -588,7 +590,7 @@ module ldec_tb;
 
     task automatic test_overflow();
         load_case("overflow");
-        most_cycles = 400_000;
+        most_cycles = 550_000;
         first_reset();
         check_id();
         program_registers(1'b0, 1'b0);
@@ -599,7 +601,7 @@ module ldec_tb;
         start_streams(1);
         wanted_idx = 2 * 1024 + 128;
         wanted_lat = 2 * 256 + 32;
-        wait_expected(360_000, "index and latents beats of slices 0 and 1 and rows 0 and 1 of slice 2");
+        wait_expected(490_000, "index and latents beats of slices 0 and 1 and rows 0 and 1 of slice 2");
     endtask
 
     // ------------------------------------------------------------------------
@@ -701,7 +703,7 @@ module ldec_tb;
         int saturated = 0;
 
         load_case("table");
-        most_cycles = 250_000;
+        most_cycles = 340_000;
         ldec_tb_reference::compute_heads();
         mismatches = ldec_tb_reference::case_mismatches();
         check(mismatches == 0, $sformatf("the reference disagrees with %s in %0d words", folder, mismatches));
@@ -720,13 +722,13 @@ module ldec_tb;
         u_wgt.stall_pct = 10;
 
         expect_rows(0, TABLE_ROWS);
-        wait_until(u_ent.next_index, 128, 60_000, "index beats of rows 0 and 1");
+        wait_until(u_ent.next_index, 128, 82_000, "index beats of rows 0 and 1");
         while (u_ent.next_index < 64 * TABLE_ROWS - 2 * MAX_PENDING) begin
             table_round(rounds);
             rounds++;
         end
         u_ent.mode = u_ent.SLOW;
-        wait_expected(40_000, $sformatf("index and latents beats of rows 0 to %0d", TABLE_ROWS - 1));
+        wait_expected(55_000, $sformatf("index and latents beats of rows 0 to %0d", TABLE_ROWS - 1));
         check_registers("after the table rounds");
         for (int n = 0; n < 64 * TABLE_ROWS; n++)
             saturated += ldec_tb_reference::saturated_pendings(n, beat_mean_word[n], headrq[2]);
@@ -742,7 +744,7 @@ module ldec_tb;
     // CONTROL.enable cleared during the tile
     task automatic test_review();
         load_case("base");
-        most_cycles = 150_000;
+        most_cycles = 205_000;
         first_reset();
         check_id();
         program_registers(1'b0, 1'b0);
@@ -757,13 +759,13 @@ module ldec_tb;
         expect_status(1'b0, 1'b1, 0, "with a tile loaded and enable 0");
         check(u_ent.next_index == 0, "an index beat was sent while CONTROL.enable was 0");
         set_enable(1'b1);
-        wait_until(u_ent.next_index, 96, 40_000, "index beats of rows 0 and 1");
+        wait_until(u_ent.next_index, 96, 55_000, "index beats of rows 0 and 1");
         expect_status(1'b1, 1'b0, 0, "during the tile");
 
         // The tile goes on with enable cleared
         set_enable(1'b0);
         expect_rows(0, 4);
-        wait_expected(100_000, "index and latents beats of rows 0 to 3 after enable was cleared");
+        wait_expected(140_000, "index and latents beats of rows 0 to 3 after enable was cleared");
         check(u_ent.bursts >= 2, $sformatf("%0d symbol bursts, expected at least 2", u_ent.bursts));
     endtask
 
@@ -829,7 +831,7 @@ module ldec_tb;
                 join
                 if (done)
                     check(rdata === headrq_value[entry % 12], $sformatf("HEADRQ %0d read 0x%h", entry % 12, rdata));
-                u_reg.expect_register(ID_ADDR, 32'h1DEC_0820, "ID in the first cycle after a configuration reset");
+                u_reg.expect_register(ID_ADDR, ID_VALUE, "ID in the first cycle after a configuration reset");
             end else if (count % 4 == 1) begin
                 u_reg.write_register(scale_addr(entry), scale_value[entry]);
             end else if (count % 4 == 2) begin
@@ -844,7 +846,7 @@ module ldec_tb;
 
     task automatic test_reset();
         load_case("base");
-        most_cycles = 200_000;
+        most_cycles = 240_000;
         first_reset();
         check_id();
         u_reg.expect_register(BRIDGE_ADDR, 32'h0, "BRIDGE after reset");
@@ -874,7 +876,7 @@ module ldec_tb;
             begin
                 cfg_clocks(8);
                 u_reg.expect_register(BRIDGE_ADDR, 32'h1, "BRIDGE during a core reset");
-                u_reg.expect_register(ID_ADDR, 32'h1DEC_0820, "ID during a core reset");
+                u_reg.expect_register(ID_ADDR, ID_VALUE, "ID during a core reset");
                 u_reg.expect_register(16'h0006, 32'h1, "BRIDGE, with address bits 1:0 set, during a core reset");
             end
         join
@@ -900,7 +902,7 @@ module ldec_tb;
         fork
             register_traffic();
             begin
-                wait_until(u_lat.beat, wanted_lat - 8, 150_000, "latents beats of rows 0 to 3");
+                wait_until(u_lat.beat, wanted_lat - 8, 200_000, "latents beats of rows 0 to 3");
                 traffic = 1'b0;
             end
         join

@@ -21,7 +21,7 @@ module ldec_tb_entropy (
     localparam int SLOW   = 2;  // held until 16 are outstanding or indices stop
     localparam int BURST  = 3;  // as SLOW, then all outstanding back to back
     localparam int HOLD   = 4;  // never returned
-    localparam int IDLE_STOP = 64;   // over two channels of index beats
+    localparam int IDLE_STOP = 80;   // over two channels of index beats
 
     // Controls, set by the test sequence
     int mode;

@@ -14,6 +14,8 @@ package ldec_tb_pkg;
     localparam int MAX_TILES    = 2;
     localparam int MAX_PENDING  = 16;
     localparam int LATENCY_MAX  = 9;
+    localparam int LANE_CIN     = 6;
+    localparam int LANE_MACS    = 4 * LANE_CIN;
 
     // ------------------------------------------------------------------------
     // Case data
@@ -38,6 +40,16 @@ package ldec_tb_pkg;
 
     function automatic int input_channels(int slice);
         return 64 + 32 * slice;
+    endfunction
+
+    function automatic int channel_groups(int slice);
+        return (input_channels(slice) + LANE_CIN - 1) / LANE_CIN;
+    endfunction
+
+    // Words of one lane's convolution block, with the padding word of an odd block
+    function automatic int conv_block_words(int slice);
+        int words = 9 * channel_groups(slice) + 2;
+        return words + words % 2;
     endfunction
 
     function automatic int conv_w_base(int slice);

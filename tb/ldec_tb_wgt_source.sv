@@ -33,16 +33,21 @@ module ldec_tb_wgt_source (
         int           n   = 16 * lane + j;
         int           cin = input_channels(s);
         logic [63:0]  value = '0;
+
+        // Padding channels and the padding word stay 0
         if (word == 0) begin
             value[23:0] = conv_b[64 * s + n];
         end else if (word == 1) begin
             value[20:0] = conv_rq[64 * s + n][20:0];
-        end else begin
+        end else if (word < 9 * channel_groups(s) + 2) begin
             int g  = (word - 2) / 9;
             int dy = ((word - 2) % 9) / 3;
             int dx = (word - 2) % 3;
-            for (int k = 0; k < 8; k++)
-                value[8 * k +: 8] = conv_w[conv_w_base(s) + ((n * cin + 8 * g + k) * 3 + dy) * 3 + dx];
+            for (int k = 0; k < LANE_CIN; k++) begin
+                int ci = LANE_CIN * g + k;
+                if (ci < cin)
+                    value[8 * k +: 8] = conv_w[conv_w_base(s) + ((n * cin + ci) * 3 + dy) * 3 + dx];
+            end
         end
         return value;
     endfunction
@@ -61,7 +66,7 @@ module ldec_tb_wgt_source (
     endfunction
 
     function automatic int block_beats(int s, int j);
-        return (j == 16) ? 432 : 2 * (9 * input_channels(s) / 8 + 2);
+        return (j == 16) ? 432 : 2 * conv_block_words(s);
     endfunction
 
     function automatic logic [127:0] beat_data(int s, int j, int i);
