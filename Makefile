@@ -112,7 +112,8 @@ $(addprefix cts-,$(LEVELS)): cts-%: place-%
 
 $(addprefix groute-,$(LEVELS)): groute-%: cts-%
 	$(call run_stage,$*,groute,$(BUILD)/$*/cts.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
-	    $(SCRIPTS)/groute.tcl,$(FLOW_SETS),CORNERS="slow fast" $(call or_run,$*,groute.tcl))
+	    $(SCRIPTS)/groute.tcl $(if $(filter ldec_top,$*),$(SCRIPTS)/cts_partitions.tcl $(BLOCK_LATENCY)),$(FLOW_SETS), \
+	    CORNERS="slow fast" $(call or_run,$*,groute.tcl))
 
 $(addprefix droute-,$(LEVELS)): droute-%: groute-%
 	$(call run_stage,$*,droute,$(BUILD)/$*/groute.odb $(SETTINGS) $(SCRIPTS)/droute.tcl, \

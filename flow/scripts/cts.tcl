@@ -136,6 +136,10 @@ detailed_placement
 
 if {$level eq "ldec_top"} {
     source [file join [file dirname [info script]] cts_partitions.tcl]
+    estimate_parasitics -placement
+    balance_partitions $build/cts_partitions.txt {} {estimate_parasitics -placement}
+    global_connect
+    detailed_placement
 }
 
 # ----------------------------------------------------------------------------

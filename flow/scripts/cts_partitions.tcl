@@ -5,9 +5,12 @@
 # The tree builder balances each partition's clock pin against the insertion
 # delay that its timing view states (max_clock_tree_path), which is the
 # latest register of the partition, not its mean. Port budgets count from
-# the mean clock arrival at the top's own registers, so each partition pin
-# that lands early is delayed by a chain of buffers while that brings the
-# partition's mean register latency closer to the top's mean.
+# the mean clock arrival at the top's own registers, so each partition's
+# chain of delay buffers ahead of its clock pin is made longer or shorter
+# while that brings the partition's mean register latency closer to the
+# top's mean. The clock stage balances on estimated wires and the global
+# route stage again on routed ones, since routed wires moved the partitions
+# by up to 79 ps against the top's registers in run R2.
 proc partition_latency {master} {
     set file [open $::env(BUILD)/$master/${master}_slow.latency]
     set value [string trim [read $file]]
@@ -20,14 +23,35 @@ proc partition_offset {name master top_latency} {
     return [expr {$arrival + [partition_latency $master] - $top_latency}]
 }
 
-# Delay buffers, each about 45 ps on a partition pin
+# Delay stage next to the pin, about 45 ps on a partition pin
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain_limit  6
 
-proc insert_delay {pin name count} {
+proc delay_chain {pin} {
+    set chain {}
+    set net [$pin getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkdly_* [$driver getName]]} break
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc insert_delay {pin name} {
     global block delay_master
     lassign [$pin getAvgXY] ok pin_x pin_y
     set feed [$pin getNet]
+    set count 0
+    while {[$block findInst clkdly_${name}_$count] ne "NULL"} {
+        incr count
+    }
     set buffer [odb::dbInst_create $block $delay_master clkdly_${name}_$count]
     set net [odb::dbNet_create $block clknet_dly_${name}_$count]
     $net setSigType CLOCK
@@ -37,53 +61,66 @@ proc insert_delay {pin name count} {
     $pin connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    return [list $buffer $net $feed]
 }
 
-# A buffer that leaves the offset further from zero than before is taken out
-# again, so a partition ends within half a buffer of the top's mean.
-proc remove_delay {pin inserted} {
-    lassign $inserted buffer net feed
+# The stage next to the pin is the one taken out
+proc remove_delay {pin name} {
+    set buffer [lindex [delay_chain $pin] 0]
+    set net [$pin getNet]
+    set feed [[$buffer findITerm A] getNet]
     $pin disconnect
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     $pin connect $feed
-    estimate_parasitics -placement
 }
 
-set top_latency [mean_clock_arrival clk slow]
+# A change that leaves the offset further from zero than before is undone,
+# so a partition ends within half a stage of the top's mean. The begin and
+# end scripts bracket each change with what the stage's parasitics need.
+proc balance_partitions {report_name begin_change end_change} {
+    global blocks chain_limit
+    set top_latency [mean_clock_arrival clk slow]
 
-set partition_report [open $build/cts_partitions.txt w]
-puts $partition_report [format "%-10s %10s %10s %12s %10s %10s %8s" \
-    instance pin_ps view_ps registers_ps before_ps offset_ps buffers]
-foreach inst [macro_instances] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $blocks} continue
-    set name [$inst getName]
-    set pin [$inst findITerm clk]
+    set report [open $report_name w]
+    puts $report [format "%-10s %10s %10s %12s %10s %10s %8s" \
+        instance pin_ps view_ps registers_ps before_ps offset_ps buffers]
+    foreach inst [macro_instances] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $blocks} continue
+        set name [$inst getName]
+        set pin [$inst findITerm clk]
 
-    set before [partition_offset $name $master $top_latency]
-    set offset $before
-    set count 0
-    while {$offset < 0 && $count < $chain_limit} {
-        set inserted [insert_delay $pin $name $count]
-        set next [partition_offset $name $master $top_latency]
-        if {abs($next) >= abs($offset)} {
-            remove_delay $pin $inserted
-            break
+        set before [partition_offset $name $master $top_latency]
+        set offset $before
+        while {1} {
+            set count [llength [delay_chain $pin]]
+            if {$offset < 0 && $count < $chain_limit} {
+                set change insert
+                set undo remove
+            } elseif {$offset > 0 && $count > 0} {
+                set change remove
+                set undo insert
+            } else {
+                break
+            }
+            eval $begin_change
+            ${change}_delay $pin $name
+            eval $end_change
+            set next [partition_offset $name $master $top_latency]
+            if {abs($next) >= abs($offset)} {
+                eval $begin_change
+                ${undo}_delay $pin $name
+                eval $end_change
+                break
+            }
+            set offset $next
         }
-        set offset $next
-        incr count
+
+        puts $report [format "%-10s %10.1f %10.1f %12.1f %10.1f %10.1f %8d" $name \
+            [get_property [get_pins $name/clk] arrival_max_rise] [partition_latency $master] \
+            [expr {$top_latency + $offset}] $before $offset [llength [delay_chain $pin]]]
     }
-
-    puts $partition_report [format "%-10s %10.1f %10.1f %12.1f %10.1f %10.1f %8d" $name \
-        [get_property [get_pins $name/clk] arrival_max_rise] [partition_latency $master] \
-        [expr {$top_latency + $offset}] $before $offset $count]
+    puts $report [format "top register mean latency %.1f ps (slow corner)" $top_latency]
+    close $report
+    puts [exec cat $report_name]
 }
-puts $partition_report [format "top register mean latency %.1f ps (slow corner)" $top_latency]
-close $partition_report
-puts [exec cat $build/cts_partitions.txt]
-
-global_connect
-detailed_placement

@@ -32,8 +32,17 @@ dict for {layer adjustment} $adjustments {
 global_route -congestion_iterations 50 -verbose -allow_congestion \
     -congestion_report_file $build/groute_congestion.rpt
 
-# The port budgets are read again on the routed clock's latencies
 estimate_parasitics -global_routing
+
+# Partition clock pins again, on routed clock wires
+if {$level eq "ldec_top"} {
+    source [file join [file dirname [info script]] cts_partitions.tcl]
+    balance_partitions $build/groute_partitions.txt \
+        {global_route -start_incremental} \
+        {global_route -end_incremental; estimate_parasitics -global_routing}
+}
+
+# The port budgets are read again on the routed clock's latencies
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]

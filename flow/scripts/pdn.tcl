@@ -32,10 +32,15 @@ if {$level ne "ldec_lane"} {
 
 # Vias between M6 and M7 stand 34 nm apart by default, and V6 spacing asks
 # for 45 nm; M8 to M9 arrays likewise need a wider cut pitch.
+#
+# M8 and M9 carry no signals, so their straps are drawn 1.8 um wide, just
+# under the deck's maximum of 2 um, with one strap of each rail every
+# 7.2 um. A 16 um bump pad then lands on nine crossings of its rail instead
+# of one, and every M7 strap gets a via to M8 every 7.2 um.
 if {$level eq "ldec_top"} {
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8  -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.0
+    add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.8   -pitch 7.2   -offset 4.0
+    add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.8   -pitch 7.2   -offset 4.0
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -89,6 +89,26 @@ if {$level eq "ldec_top"} {
     if {$removed > [llength $route_buffers]} {
         error "place: removed $removed buffers, expected [llength $route_buffers]"
     }
+
+    # The east reset register gates ent_idx_valid and ent_sym_ready, whose
+    # budget leaves no room for a wire across the unit, so it goes 3 um in
+    # from the middle of those two pins.
+    set port_y 0
+    foreach name {ent_idx_valid ent_sym_ready} {
+        set port_box [[$block findBTerm $name] getBBox]
+        set port_y [expr {$port_y + ([$port_box yMin] + [$port_box yMax]) / 4}]
+    }
+    set east_x [expr {[[$block getCoreArea] xMax] - [ord::microns_to_dbu 3.0]}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_east_reset/*" [$inst getName]]} {
+            $inst setLocation $east_x $port_y
+            incr moved
+        }
+    }
+    if {$moved == 0} {
+        error "place: no cell of u_east_reset found"
+    }
 }
 
 # ----------------------------------------------------------------------------
