@@ -8,7 +8,7 @@ SCRIPTS    := $(LDEC_ROOT)/flow/scripts
 FLOW_HOME  ?= /opt/orfs/flow
 OPENROAD   ?= openroad
 LEVELS     := ldec_lane ldec_recon ldec_top
-STAGES     := synth floorplan pdn place cts groute droute finish gds abstract
+STAGES     := synth floorplan pdn place cts groute droute eco finish gds abstract
 
 NUM_CORES  ?= 8
 CLK_PERIOD ?= 926
@@ -119,8 +119,13 @@ $(addprefix droute-,$(LEVELS)): droute-%: groute-%
 	$(call run_stage,$*,droute,$(BUILD)/$*/groute.odb $(SETTINGS) $(SCRIPTS)/droute.tcl, \
 	    $(FLOW_SETS),$(call or_run,$*,droute.tcl))
 
-$(addprefix finish-,$(LEVELS)): finish-%: droute-%
-	$(call run_stage,$*,finish,$(BUILD)/$*/route.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
+# Repair of the last misses on the routed database, with incremental routing
+$(addprefix eco-,$(LEVELS)): eco-%: droute-%
+	$(call run_stage,$*,eco,$(BUILD)/$*/route.odb $(BUILD)/$*/droute_drc.rpt $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
+	    $(SCRIPTS)/eco.tcl,$(FLOW_SETS),CORNERS="slow fast" $(call or_run,$*,eco.tcl))
+
+$(addprefix finish-,$(LEVELS)): finish-%: eco-%
+	$(call run_stage,$*,finish,$(BUILD)/$*/eco.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
 	    $(SCRIPTS)/finish.tcl,$(FLOW_SETS),CORNERS="slow fast" $(call or_run,$*,finish.tcl))
 
 BLOCK_GDS := $(foreach level,ldec_lane ldec_recon,$(BUILD)/$(level)/final.gds)

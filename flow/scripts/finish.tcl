@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

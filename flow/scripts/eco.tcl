@@ -1,0 +1,525 @@
+# ============================================================================
+# eco.tcl : timing and slew repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set eco_script [file normalize [info script]]
+set started    [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Extraction session
+# ----------------------------------------------------------------------------
+
+# Extraction rewrites the wires of the loaded database and drops the router's
+# patches, so a database that is still to be written is extracted in a
+# session of its own (ECO_EXTRACT names the database, ECO_SPEF the result).
+if {[info exists ::env(ECO_SPEF)]} {
+    read_db $::env(ECO_EXTRACT)
+    define_process_corner -ext_model_index 0 rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    exit
+}
+
+proc extract_apart {odb spef} {
+    global eco_script build
+    set saved_corners $::env(CORNERS)
+    set ::env(ECO_EXTRACT) $odb
+    set ::env(ECO_SPEF)    $spef
+    set ::env(CORNERS)     slow
+    set failed [catch {
+        exec [info nameofexecutable] -no_init -exit -threads $::env(NUM_CORES) $eco_script \
+            > $build/eco_extract.log 2>@1
+    } message]
+    unset ::env(ECO_EXTRACT) ::env(ECO_SPEF)
+    set ::env(CORNERS) $saved_corners
+    if {$failed || ![file exists $spef]} {
+        error "eco: extraction of $odb failed, see $build/eco_extract.log ($message)"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Limits and margins
+# ----------------------------------------------------------------------------
+
+# Sign-off holds register clock pins to 60 ps at the typical corner, which
+# this session does not load. The slow corner reads about 13% above it, so
+# holding the slow corner to 60 ps leaves that as margin.
+set clock_slew_target 60.0
+
+# Margins for what the new routes of the changed nets add
+set slew_margin_pct  5
+set setup_margin_ps  8
+set hold_margin_ps   8
+
+# Share of the instances that a round may add, resize or move
+set touch_budget_pct 3.0
+
+# A miss must shrink by more than this to count as better (ps)
+set slack_tolerance  0.5
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+proc load_timing {spef} {
+    global corners
+    set_flow_layers
+    foreach each $corners {
+        read_spef -corner $each $spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_propagated_clock [all_clocks]
+}
+
+proc eco_figures {} {
+    global corners clock_slew_target
+    set figures {}
+    foreach each $corners {
+        dict set figures setup_ps_$each [corner_slack $each max]
+        dict set figures hold_ps_$each  [corner_slack $each min]
+    }
+    dict set figures slew_violations        [sta::max_slew_violation_count]
+    dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+    set worst 0.0
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $clock_slew_target} {
+            incr over
+        }
+    }
+    dict set figures clock_pin_slew_ps $worst
+    dict set figures clock_pins_over   $over
+    return $figures
+}
+
+# Misses as positive numbers, zero where a figure is met
+proc eco_misses {figures} {
+    set misses {}
+    dict for {name value} $figures {
+        if {[string match *_ps_* $name]} {
+            dict set misses $name [expr {max(0.0, -$value)}]
+        } elseif {$name ne "clock_pin_slew_ps"} {
+            dict set misses $name $value
+        }
+    }
+    return $misses
+}
+
+proc drc_count {report} {
+    if {![file exists $report]} {
+        return n/a
+    }
+    set count 0
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+    }
+    close $stream
+    return $count
+}
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# ----------------------------------------------------------------------------
+# Routed database and its parasitics
+# ----------------------------------------------------------------------------
+
+file delete $build/eco.odb $build/eco_report.txt
+set before_spef $build/eco_before.spef
+extract_apart $build/route.odb $before_spef
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+load_timing $before_spef
+
+set before [eco_figures]
+set drc_before [drc_count $build/droute_drc.rpt]
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+proc write_eco_report {after result counts} {
+    global build before drc_before started
+    set report [open $build/eco_report.txt w]
+    puts $report "ECO round on route.odb, clock period $::env(CLK_PERIOD) ps"
+    puts $report "Functional SDC with scan_en and test_mode free, clock pin slew at the slow corner"
+    puts $report ""
+    puts $report [format "%-26s %10s %10s" figure before after]
+    dict for {name value} $before {
+        set later [expr {[dict exists $after $name] ? [dict get $after $name] : ""}]
+        if {[string is double -strict $later]} {
+            set later [format %.1f $later]
+        }
+        puts $report [format "%-26s %10.1f %10s" $name $value $later]
+    }
+    set drc_after [expr {[dict exists $counts drc_after] ? [dict get $counts drc_after] : ""}]
+    puts $report [format "%-26s %10s %10s" drc_violations $drc_before $drc_after]
+    puts $report ""
+    dict for {name value} $counts {
+        if {$name eq "drc_after"} continue
+        puts $report [format "%-26s %s" $name $value]
+    }
+    puts $report [format "%-26s %d s" run_time [expr {[clock seconds] - $started}]]
+    puts $report [format "%-26s %s" result $result]
+    close $report
+    puts [exec cat $build/eco_report.txt]
+}
+
+proc write_through {after reason counts} {
+    global build
+    file copy -force $build/route.odb $build/eco.odb
+    write_eco_report $after "route.odb written through unchanged, $reason" $counts
+    exit
+}
+
+set misses_before [eco_misses $before]
+set missing 0
+dict for {name value} $misses_before {
+    if {$value > 0} {
+        set missing 1
+    }
+}
+if {!$missing} {
+    write_through {} "nothing to repair" {}
+}
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set connections {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [net_signature $net]
+}
+
+# Untouched nets keep their extracted parasitics, and the nets that repair
+# changes are estimated from placement
+est::set_parasitics_src placement
+
+# The router follows every edit from here on
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# The leaves are split after the electrical repair, which sets up the
+# estimator that the new and shortened nets need.
+#
+# A leaf whose far sinks miss the slew target is split at the widest gap
+# between its sinks along its longer side. The far group gets a copy of the
+# leaf buffer beside it, fed from the leaf buffer's own input, so that it
+# stays at the same depth of the tree.
+proc split_leaf {net index} {
+    global block
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lassign [$iterm getAvgXY] ok x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+        puts "eco: clock net [$net getName] has no buffer driver or one sink, left as it is"
+        return 0
+    }
+
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set gap -1
+    set cut 1
+    for {set i 1} {$i < [llength $sinks]} {incr i} {
+        set step [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+        if {$step > $gap} {
+            set gap $step
+            set cut $i
+        }
+    }
+    set low  [lrange $sinks 0 [expr {$cut - 1}]]
+    set high [lrange $sinks $cut end]
+    lassign [[$driver findITerm Y] getAvgXY] ok driver_x driver_y
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set split_at [expr {([lindex $low end $axis] + [lindex $high 0 $axis]) / 2.0}]
+    set far [expr {$driver_at <= $split_at ? $high : $low}]
+
+    set feed [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$index]
+    set leaf [odb::dbNet_create $block clknet_eco_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $leaf
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    foreach name [list [$net getName] [$leaf getName] [$feed getName]] {
+        est::estimate_parasitic_net [get_nets $name]
+    }
+    puts "eco: [llength $far] of [llength $sinks] sinks of [$net getName] moved to clkbuf_eco_$index"
+    return 1
+}
+
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_target} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict set slow_leaves [$net getName] $net
+    }
+}
+set leaf_splits 0
+dict for {name net} $slow_leaves {
+    incr leaf_splits [split_leaf $net $leaf_splits]
+}
+global_connect
+sta::delays_invalid
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent 1 -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 1 -max_utilization 80
+global_connect
+
+# ----------------------------------------------------------------------------
+# Legalization of the changed cells
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+
+set added {}
+set resized {}
+set moved {}
+set remaining {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set remaining $name 1
+    if {![dict exists $placed $name]} {
+        lappend added $inst
+        continue
+    }
+    lassign [dict get $placed $name] master x y
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend resized $inst
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+        lappend moved $inst
+    }
+}
+set removed {}
+foreach name [dict keys $placed] {
+    if {![dict exists $remaining $name]} {
+        lappend removed $name
+    }
+}
+
+set changed_nets {}
+foreach inst [concat $added $resized $moved] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_signature $net]} {
+        dict set changed_nets $name $net
+    }
+}
+
+set instances_before [dict size $placed]
+set touched [expr {[llength $added] + [llength $resized] + [llength $moved] + [llength $removed]}]
+set share [expr {100.0 * $touched / $instances_before}]
+set counts [dict create \
+    clock_leaves_split $leaf_splits \
+    cells_added        [llength $added] \
+    cells_resized      [llength $resized] \
+    cells_moved        [llength $moved] \
+    cells_removed      [llength $removed] \
+    instances_before   $instances_before \
+    share_touched      [format "%.2f %% (budget %.1f %%)" $share $touch_budget_pct] \
+    nets_rerouted      [dict size $changed_nets]]
+
+set changes [open $build/eco_changes.txt w]
+foreach {kind list} [list added $added resized $resized moved $moved] {
+    foreach inst $list {
+        puts $changes "$kind [$inst getName] [[$inst getMaster] getName]"
+    }
+}
+foreach name $removed {
+    puts $changes "removed $name"
+}
+foreach name [lsort [dict keys $changed_nets]] {
+    puts $changes "net $name"
+}
+close $changes
+
+if {$touched == 0} {
+    global_route -end_incremental
+    write_through {} "repair changed nothing" $counts
+}
+if {$share > $touch_budget_pct} {
+    write_through {} [format "%.2f %% of the instances touched" $share] $counts
+}
+
+# ----------------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------------
+
+# The router drops the wires of the nets that it routes again, and every
+# other changed net loses its wires here
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# A pin next to a moved cell can lose its access points, which stops the
+# router (DRT-1231) on a net that was not changed. Such a net loses its
+# wires too, and routing starts again.
+proc route_details {} {
+    global build
+    detailed_route \
+        -droute_end_iter 64 \
+        -output_drc $build/eco_drc.rpt \
+        -verbose 1
+}
+
+set routing_log $build/eco_droute.log
+file delete $build/eco_drc.rpt
+set attempt 0
+while {[catch {tee -file $routing_log route_details} message]} {
+    incr attempt
+    set stream [open $routing_log]
+    set text [read $stream]
+    close $stream
+    set freed 0
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm $pin]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            dict set changed_nets [$net getName] $net
+            incr freed
+        }
+    }
+    if {$freed == 0 || $attempt >= 3} {
+        error "eco: detailed routing failed ($message)"
+    }
+    puts "eco: $freed nets without pin access lose their wires, routing again"
+}
+dict set counts nets_rerouted [dict size $changed_nets]
+dict set counts drc_after [drc_count $build/eco_drc.rpt]
+if {[dict get $counts drc_after] eq "n/a"} {
+    error "eco: the router wrote no report $build/eco_drc.rpt"
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db $build/eco.odb
+
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+load_timing $build/eco.spef
+set after [eco_figures]
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build/eco_timing.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $build/eco_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/eco_timing.txt
+
+# A round is kept when routing is no less clean, no miss grows, and at least
+# one miss shrinks
+set misses_after [eco_misses $after]
+set better 0
+set worse {}
+dict for {name value} $misses_after {
+    set earlier [dict get $misses_before $name]
+    set tolerance [expr {[string match *_ps_* $name] ? $slack_tolerance : 0}]
+    if {$value > $earlier + $tolerance} {
+        lappend worse $name
+    } elseif {$value < $earlier - $tolerance} {
+        set better 1
+    }
+}
+if {[dict get $counts drc_after] > ($drc_before eq "n/a" ? 0 : $drc_before)} {
+    lappend worse drc_violations
+}
+if {[llength $worse] > 0} {
+    write_through $after "worse in [join $worse {, }]" $counts
+}
+if {!$better} {
+    write_through $after "no miss shrank" $counts
+}
+write_eco_report $after "eco.odb kept" $counts
