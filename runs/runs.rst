@@ -244,18 +244,38 @@ then gained a check of the reset release timing (run M2, mutant 26 caught),
 and a table run that rewrites scales and head registers mid-tile against a
 reference written from the specification (run M3, mutant 32 caught at the
 top, and five reconstruction-unit mutants that had put that level under its
-bar). Mutants are drawn at every level since M3. These survive, and no legal
-input was found that shows them at a port:
+bar). Mutants are drawn at every level since M3.
 
-* top 94: the high-half merge register of the symbol writer is clocked on
-  every beat. The first beat of a channel-row then writes a different stale
-  upper half, which the second beat overwrites before the latents are read
-  back.
+At ``LANE_CIN`` 6 (commit fbed0fe) reconstruction-unit mutant 23 survived.
+It drops the carry stop at bit 14 of entry 14's compare for element 5,
+which shows only for an entry with bit 14 set and bit 15 clear against a
+scale below 2^14 whose bits 13:8 exceed the entry's. The table run's random
+entries never made that pair. Every table round now writes every other
+entry as a power of two 2^j, with j moving on at each pass over the table,
+so every scale from 256 (from 1 below bit 8) up to 2^j - 1 carries into bit
+j of that entry's compare. The run counts 3,070 such scales in 15 rounds
+and fails below 64 a round (seen to fail with the powers switched off).
+Mutant 23 now fails the table run (run M5).
+
+These survive, and no legal input shows them at a port:
+
+* top 108: the ``HEAD_PRE`` case match of ``head_step_d`` is inverted.
+  ``head_step_q`` leaves 0 only in ``HEAD_RUN``, which ends only on the
+  step that returns it to 0, and ``pre_q`` is 3 throughout ``HEAD_RUN``.
+  The sequencer with this mutant was proved equivalent to the original
+  from a zero start with free inputs (Yosys miter, ABC ``dprove``). The
+  same setup finds the ``HEAD_RUN`` match inverted to differ.
+* top 95 (94 before): the high-half merge register of the symbol writer is
+  clocked on every beat. The first beat of a channel-row then writes a
+  different stale upper half, which the second beat overwrites before the
+  latents are read back.
 * lane 100: the requantizer's ``active`` flag loses its reset. Every legal
-  core reset (at least 43 clock cycles) outlasts the 16-cycle requantization,
-  and the next tile rewrites the hidden store.
-* lane 106: a window slot's clock gate ignores ``act_valid``. This shows only
-  if the top drives a slot's address with another slot's data while idle,
-  which the bench cannot force.
-* recon 107: the index pipeline's valid bits lose their reset. The 4-stage
-  pipeline empties within any legal reset.
+  core reset (at least 43 clock cycles) outlasts the 16-cycle
+  requantization, and every row rewrites all 16 hidden channels before its
+  head phase.
+* recon 106 (107 before): the index pipeline's valid bits lose their
+  reset. The gather register is reset, so the 4-stage pipeline empties
+  within 5 cycles of any legal reset.
+
+Lane mutant 106 of the earlier draws (a window slot's clock gate) is not in
+the draw at ``LANE_CIN`` 6.

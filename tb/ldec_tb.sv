@@ -289,11 +289,15 @@ module ldec_tb;
     endtask
 
     // Reset edges never coincide with a clock edge, so that the order of
-    // the two is never left to the simulator
+    // the two is never left to the simulator. The time passes through a real
+    // variable because Verilator 5 casts $realtime in an expression to whole
+    // nanoseconds first, which had let a reset land on a clock edge.
     function automatic bit near_edge();
-        longint now    = longint'($realtime * 1000.0 + 0.5);
-        longint half   = half_period_ps;
-        longint phase  = longint'(cfg_phase_ns * 1000.0 + 0.5);
+        realtime now_ns = $realtime;
+        realtime phase_ns = cfg_phase_ns;
+        longint  now    = longint'(now_ns * 1000.0);
+        longint  half   = half_period_ps;
+        longint  phase  = longint'(phase_ns * 1000.0);
         return now % half <= 1 || now % half >= half - 1
             || (now - phase) % 2500 <= 1 || (now - phase) % 2500 >= 2499;
     endfunction
@@ -612,6 +616,7 @@ module ldec_tb;
     localparam int ROUND_ENTRIES = 16;
 
     logic [15:0] table_entries [64];
+    int          carry_checks;
     logic [31:0] beat_mean_word [64 * TABLE_ROWS];
 
     // A requantization word whose results are 2^change times larger, set
@@ -681,9 +686,21 @@ module ldec_tb;
         for (int i = 0; i < 128; i++)
             upcoming[i] = ldec_tb_reference::saturate(
                 ldec_tb_reference::head_value(first + i / 8, i % 8, 1, scale_word), 0, 32767);
+
+        // Every other entry is a power of two 2^j. Each scale from 2^(8*(j/8))
+        // to 2^j - 1 carries into bit j of that entry's compare, so the entry
+        // checks that the carry stops there.
         for (int k = 0; k < ROUND_ENTRIES; k++) begin
             int entry = (ROUND_ENTRIES * round + k) % 64;
-            table_entries[entry] = table_value(upcoming);
+            if ((k + round) % 2 == 0) begin
+                int power = (entry + 3 * (round / 4)) % 16;
+                table_entries[entry] = 16'd1 << power;
+                foreach (upcoming[i])
+                    if (upcoming[i] < (1 << power) && upcoming[i] >= (1 << (8 * (power / 8))) && power % 8 != 0)
+                        carry_checks++;
+            end else begin
+                table_entries[entry] = table_value(upcoming);
+            end
             scale_value[entry]   = {16'h0, table_entries[entry]};
             u_reg.write_register(scale_addr(entry), scale_value[entry]);
         end
@@ -708,6 +725,7 @@ module ldec_tb;
         mismatches = ldec_tb_reference::case_mismatches();
         check(mismatches == 0, $sformatf("the reference disagrees with %s in %0d words", folder, mismatches));
         table_entries  = scale_table;
+        carry_checks   = 0;
         beat_mean_word = '{default: headrq[0]};
 
         first_reset();
@@ -733,6 +751,9 @@ module ldec_tb;
         for (int n = 0; n < 64 * TABLE_ROWS; n++)
             saturated += ldec_tb_reference::saturated_pendings(n, beat_mean_word[n], headrq[2]);
         $display("run %s: %0d table rounds, %0d elements with a saturated pending value", test, rounds, saturated);
+        $display("run %s: %0d scales of the held beats carry into the top bit of a power-of-two entry", test, carry_checks);
+        check(carry_checks >= 64 * rounds, $sformatf("%0d carries into a power-of-two entry's top bit, expected at least %0d",
+                                                     carry_checks, 64 * rounds));
     endtask
 
     // ------------------------------------------------------------------------
