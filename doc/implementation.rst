@@ -173,29 +173,32 @@ which is not the top's own mean, so the report prints that offset.
 7. Outlines
 ===========
 
-The outlines of run R2, the pass of the frozen RTL, are listed below. They
-follow from the specification's starting utilizations and aspect ratios and
-from the top's floorplan, which is sized around the partitions' outlines.
-They are the figures from which the die areas join the limits.
+The outlines of run R3, at ``LANE_CIN = 6``, are listed below. They follow
+from the specification's starting utilizations and aspect ratios and from
+the top's floorplan, which is sized around the partitions' outlines.
 
 ==============  ==================  ============
 Level           Die (um)            Area (um2)
 ==============  ==================  ============
-``ldec_lane``   174.528 x 87.264    15,230
+``ldec_lane``   165.024 x 82.512    13,616
 ``ldec_recon``  68.256 x 136.512    9,318
-``ldec_top``    743.040 x 297.216   220,843
+``ldec_top``    705.024 x 282.096   198,885
 ==============  ==================  ============
 
-The lane grew from 172.800 x 86.400 um in run R1 with its weight and select
-copies, and the top with it.
+At ``LANE_CIN = 8`` (run R2) the lane was 174.528 x 87.264 um and the top
+743.040 x 297.216 um.
 
 8. RTL freeze
 =============
 
-The RTL is frozen at commit bfcea0b, the RTL of run R2. The bench passes
-10 of 10 runs on it, line and branch coverage is 100% at every level (the
-top with two excluded state defaults), and the mutant bars are met at every
-level (run S2). From this commit an RTL change needs a reason from a report,
-a review or a failing test, and names it. Run R2 already gives one: the
-latents-out clock gate takes ``lat_ready`` into its enable, which limits the
-top's setup (``runs/second_pass.rst``, section 4).
+The RTL was frozen at commit bfcea0b, the RTL of run R2, at ``LANE_CIN``
+8. Commit fbed0fe changed it for the plan's sizing rule (``LANE_CIN = 6``,
+``runs/lane_cin.rst``) and for the two paths that run R2 named: the
+latents-out clock gate took ``lat_ready`` into its enable, and the entropy
+outputs were gated inside the reconstruction unit from a reset register
+across the unit (``runs/second_pass.rst``). The freeze stands again at
+commit fbed0fe. The bench passes 10 of 10 items on it, line and branch
+coverage is 100% at every level (the top with two excluded state defaults),
+and the mutant bars are met at every level (runs B6, V2, M5). From this
+commit an RTL change needs a reason from a report, a review or a failing
+test, and names it.

@@ -198,6 +198,22 @@ unit's east registers, and the worst path out of it from its reset register
 to ``ent_sym_ready``. Paths into and out of the lanes meet setup by 9.3 ps
 and more.
 
+1.6 Third pass at ``LANE_CIN`` 6
+--------------------------------
+
+Run R3 rebuilt the partitions with the RTL of commit fbed0fe and took the
+top through the clock tree; ``third_pass.rst`` gives the figures and causes.
+Sign-off S3 ran on the partitions only.
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Open items (``signoff/pending``)
+=====  ===========  =======  ===========================================================
+S3     recon        PASS     none; setup +9.6 ps, hold +7.1 ps
+S3     lane         FAIL     ir (1.69% on VSS against 1%, not in pending at run time);
+                             open: clocks (47 pins at up to 120.6 ps), electrical (12
+                             pins at up to 398.7 ps); setup +13.5 ps, hold +0.035 ps
+=====  ===========  =======  ===========================================================
+
 2. Function runs
 ================
 
@@ -234,6 +250,16 @@ G1    2096184   ``signoff run ... --only gatesim``, recon        48 of 48 gate-l
                                                                  neighbours wait for the first reset; before, every
                                                                  run failed at the second clock edge
 B5    2096184   ``signoff run ... --only design,bench``          10 of 10 runs pass
+B6    fbed0fe   ``signoff run ... --only design,bench``          10 of 10 items pass at ``LANE_CIN`` 6,
+                                                                 tile_cycles 778,916, lane_macs 24
+V2    fbed0fe   ``signoff run ... --only coverage``, each level  lines and branches 100% (top with the two
+                                                                 exclusions)
+M5    d39ade8   ``signoff run ... --only mutants``, recon, top   recon 30/30, 19/20; top 30/30, 18/20 (section 3);
+                                                                 lane 30/30, 19/20 at fbed0fe
+X2    fbed0fe   ``scripts/reset_x_check.sh``                     PASS: no control output unknown after reset
+G2    c93bece   failing S2 gate-level run, traced alone          a reset edge on a clk edge from the bench's guard
+                                                                 (``third_pass.rst``, section 1); fixed in
+                                                                 d39ade8
 ====  ========  ===============================================  =================================================
 
 3. Surviving mutants

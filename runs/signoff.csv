@@ -1,38 +1,38 @@
 name,figure,value
-ldec_lane,bench_lane_macs,32
+ldec_lane,bench_lane_macs,24
 ldec_lane,bench_symbol_write_latency,5
-ldec_lane,bench_tile_cycles,571749
-ldec_lane,bench_workload_end_ns,537721
-ldec_lane,bench_workload_start_ns,8280
-ldec_lane,cell_area_um2,6900.6
-ldec_lane,core_area_um2,14659.9
-ldec_lane,die_area_um2,15230
+ldec_lane,bench_tile_cycles,778916
+ldec_lane,bench_workload_end_ns,731146
+ldec_lane,bench_workload_start_ns,9868
+ldec_lane,cell_area_um2,6144.11
+ldec_lane,core_area_um2,13060.1
+ldec_lane,die_area_um2,13616.5
 ldec_lane,excepted_endpoints,0
 ldec_lane,exceptions,4
-ldec_lane,hold_slack_ns,-0.004723
+ldec_lane,hold_slack_ns,3.5e-05
 ldec_lane,period_ns,0.926
-ldec_lane,power_mw,26.3913
-ldec_lane,setup_slack_ns,-0.001265
-ldec_lane,synth_cells,42385
-ldec_lane,timed_endpoints,29190
-ldec_lane,wire_length_um,307292
-ldec_recon,bench_lane_macs,32
+ldec_lane,power_mw,23.0577
+ldec_lane,setup_slack_ns,0.013495
+ldec_lane,synth_cells,36959
+ldec_lane,timed_endpoints,26194
+ldec_lane,wire_length_um,279393
+ldec_recon,bench_lane_macs,24
 ldec_recon,bench_symbol_write_latency,5
-ldec_recon,bench_tile_cycles,571749
-ldec_recon,bench_workload_end_ns,537721
-ldec_recon,bench_workload_start_ns,8280
-ldec_recon,cell_area_um2,5738
+ldec_recon,bench_tile_cycles,778916
+ldec_recon,bench_workload_end_ns,731146
+ldec_recon,bench_workload_start_ns,9868
+ldec_recon,cell_area_um2,5745.73
 ldec_recon,core_area_um2,8869.42
 ldec_recon,die_area_um2,9317.76
 ldec_recon,excepted_endpoints,0
 ldec_recon,exceptions,4
-ldec_recon,hold_slack_ns,0.004531
+ldec_recon,hold_slack_ns,0.00705
 ldec_recon,period_ns,0.926
-ldec_recon,power_mw,5.37261
-ldec_recon,setup_slack_ns,0.005028
-ldec_recon,synth_cells,34361
+ldec_recon,power_mw,5.28023
+ldec_recon,setup_slack_ns,0.009615
+ldec_recon,synth_cells,34358
 ldec_recon,timed_endpoints,20862
-ldec_recon,wire_length_um,239180
+ldec_recon,wire_length_um,238191
 ldec_top,bench_lane_macs,32
 ldec_top,bench_symbol_write_latency,5
 ldec_top,bench_tile_cycles,571749

@@ -24,6 +24,7 @@ proc partition_offset {name master top_latency} {
 }
 
 # Delay stage next to the pin, about 45 ps on a partition pin
+set block        [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain_limit  6
 
@@ -123,4 +124,11 @@ proc balance_partitions {report_name begin_change end_change} {
     puts $report [format "top register mean latency %.1f ps (slow corner)" $top_latency]
     close $report
     puts [exec cat $report_name]
+
+    # Repair refused the incrementally routed state (EST-0104), so on routed
+    # wires the design is routed again in full before it goes on
+    if {[string match "global_route*" $begin_change]} {
+        global_route -congestion_iterations 50 -allow_congestion
+        estimate_parasitics -global_routing
+    }
 }

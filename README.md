@@ -11,51 +11,52 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
 ![ldec_top after routing (run R2)](runs/ldec_top_route.png)
 
-**Status: not signed off.** The second full pass (run R2) rebuilt every
-level from the frozen RTL to routed databases, GDS and, for the partitions,
-LEF and Liberty views. Sign-off run S2: the reconstruction unit is
-**SIGNOFF PASS**; the lane is OPEN (setup -1.3 ps, hold -4.7 ps, 11 clock
-pins at up to 66.8 ps of slew, 4 pins at 325.9 ps of slew). The top's
-whole run is SIGNOFF FAIL on static IR drop (2.17% on VDD and 2.36% on VSS
-against 2%, over the lanes near the top edge), which is now a row of
-`signoff/pending`; its other misses (setup, hold, clocks, slew, one
-gate-level run, and the lane's OPEN verdict) were rows already, and DRC,
-LVS and routing pass (`runs/runs.rst`, section 1.5). Flat timing of the routed design (run F2): setup -91.8 ps, hold
--35.3 ps.
+**Status: not signed off.** The design is built at `LANE_CIN = 6` (24
+MACs a lane) since commit fbed0fe, the value that the plan's sizing rule
+gives. Run R3 rebuilt both partitions to GDS and views and took the top
+through placement (29,835 cells, setup -10.7 ps) and the clock tree. Sign-off
+run S3: the reconstruction unit is **SIGNOFF PASS**; the lane is SIGNOFF
+FAIL on static IR drop (1.69% on VSS against its 1% share), which is now a
+row of `signoff/pending`, and open on clock-pin slew and electrical slew,
+while its setup and hold pass. The top has not been routed or signed off at
+`LANE_CIN` 6; its last whole sign-off (S2) was at 8 (`runs/runs.rst`,
+sections 1.5 and 1.6, and `runs/third_pass.rst`).
 
-**RTL freeze** is declared at commit bfcea0b. From there an RTL change needs
-a reason from a report, a review or a failing test. The one that run R2
-already calls for is `lat_ready` into the latents-out clock-gate enable
-(`runs/second_pass.rst`, section 4).
+**RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8. Commit
+fbed0fe changed the RTL for the sizing rule and for the two paths that run
+R2 named (the latents-out clock-gate enable and the entropy outputs' reset
+gate); the freeze stands again from there.
 
 ## Targets and measured results
 
 The table below compares the specification's targets with the latest
-measurements, from the runs named in `runs/runs.rst` (RTL of commit bfcea0b,
-flow of commits bf66d22 and 0d67092). Timing is sign-off's figure (run S2)
-unless the flow is named; both use extracted parasitics, propagated clocks,
-5% OCV and the SRAMs' 10% derate.
+measurements at `LANE_CIN = 6` (RTL of commit fbed0fe, bench of d39ade8,
+flow of 2a10ff6 and 811e126), from the runs named in `runs/runs.rst`.
+Timing is sign-off's figure (run S3) unless the flow is named; both use
+extracted parasitics, propagated clocks, 5% OCV and the SRAMs' 10% derate.
+The top's rows are still those of run R2 and sign-off S2, at `LANE_CIN` 8.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Tile cycles at 32 MACs a lane | at most 640,000 | 571,749 | S2, bench workload run |
-| Symbol-to-write latency | at most 9 cycles | 5 | S2, every bench run |
-| Lane setup and hold, 0.926 ns | met | setup -1.3 ps (SS), hold -4.7 ps (FF) | S2 |
-| Reconstruction unit setup and hold | met | +5.0 ps, +4.5 ps; SIGNOFF PASS | S2 |
-| Top setup and hold | met | setup -105.6 ps (SS), hold -22.4 ps (FF) | S2 |
-| Flat timing, func | met | setup -91.8 ps (slow), hold -35.3 ps (slow), -24.3 ps (fast) | F2, `runs/flat_timing_926.rpt` |
-| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 16.1%, 23.2%, 9.0% | R2, `make metrics-final` |
-| Lane utilization, aspect | 52%, 2:1 | 52.2% placed, 57.1% routed; 2:1 | R2 |
-| Reconstruction unit utilization | 58% | 59.5% placed, 65.2% routed | R2 |
-| Top outline | 2.5:1 | 743.0 x 297.2 um (2.5:1) | R2 |
-| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 42,310, 34,829, 29,587 | R2 placement |
-| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S2 |
-| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 18; recon 28, 19; top 30, 19 | S2, M4 (top) |
-| Scan chains shift | every chain | 7 chains, 39,815 flops through the top's pins | R2, `make scan-check` |
-| Clock latency and spread, slow | measured | lane 315.7 ps mean, 93.1 ps spread; recon 290.7, 34.1; top 791.9, 168.6 | R2, `runs/clock_metrics_*.rpt` |
-| Partition registers against the top's mean, slow | measured | 6 to 79 ps early | R2, `runs/clock_metrics_flat.rpt` |
-| Static IR drop, DRC, LVS (lane, recon) | met, clean | pass | S2 |
-| Static IR drop, DRC, LVS (top) | 2%, clean | IR 2.17% VDD, 2.36% VSS; DRC and LVS pass | S2 |
+| Tile cycles at 32 MACs a lane | at most 640,000 | 584,187 (778,916 at 24 MACs) | S3, bench workload run |
+| Symbol-to-write latency | at most 9 cycles | 5 | S3, every bench run |
+| Lane setup and hold, 0.926 ns | met | setup +13.5 ps (SS), hold +0.035 ps | S3 |
+| Reconstruction unit setup and hold | met | +9.6 ps, +7.1 ps; SIGNOFF PASS | S3 |
+| Top setup and hold (`LANE_CIN` 8) | met | setup -105.6 ps (SS), hold -22.4 ps (FF) | S2 |
+| Top placement at `LANE_CIN` 6 | within 5% of the period | setup -10.7 ps | R3 placement |
+| Flat timing, func (`LANE_CIN` 8) | met | setup -91.8 ps (slow), hold -35.3 ps (slow), -24.3 ps (fast) | F2, `runs/flat_timing_926.rpt` |
+| SLVT share (lane, recon) | at most 28% (plan 24%) | 12.7%, 23.2% | R3, `make metrics-final` |
+| Lane utilization, aspect | 52%, 2:1 | 52.5% at the floorplan, 58.2% routed; 165.0 x 82.5 um | R3 |
+| Reconstruction unit utilization | 58% | 58.3% at the floorplan, 65.3% routed | R3 |
+| Top outline | 2.5:1 | 705.0 x 282.1 um (2.5:1) | R3 |
+| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 37,100, 34,826, 29,835 | R3 placement |
+| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | V2, S3 |
+| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S3, M5 |
+| Scan chains shift | every chain | lane 6,411 flops, recon 5,101 | R3, `make scan-check` |
+| Clock latency and spread, slow | measured | lane 318.4 ps mean, 101.9 ps spread; recon 283.5, 45.8 | R3, `runs/clock_metrics_*.rpt` |
+| Static IR drop, DRC, LVS (recon) | 1%, clean | pass | S3 |
+| Static IR drop, DRC, LVS (lane) | 1%, clean | IR 1.69% on VSS; DRC and LVS pass | S3 |
+| Static IR drop (top, `LANE_CIN` 8) | 2% | 2.17% VDD, 2.36% VSS as built; 1.38%, 1.13% with the new grid and bumps (`signoff --only ir`) | S2, `runs/third_pass.rst` |
 
 ## Tools
 
@@ -102,33 +103,16 @@ rerun when the content of their inputs changes.
 
 ## Open items
 
-From run R2 (`runs/second_pass.rst`):
+From runs R3 and S3 (`runs/third_pass.rst`):
 
-- The top misses setup by 105.6 ps at sign-off. On routed wires the
-  partitions' registers land 6 to 79 ps ahead of the top's mean, although
-  the clock stage had set their pins within 17.5 ps on estimated wires, and
-  `ent_idx_ready` passes straight into the reconstruction unit. The pins
-  should be set on global-route parasitics.
-- `lat_ready` reaches the latents-out clock-gate enable (-99.8 ps at global
-  route), as `hyp_valid` did in R1. The change is in the RTL and follows the
-  freeze with that record as its reason.
-- The top's register tree spreads 168.6 ps at SS; its gated branches are
-  balanced coarsely. Hold repair inserted 7,920 buffers after the tree, and
-  hold misses by 22.4 ps at FF. 73 pins exceed 320 ps of slew at SS.
-- The top's static IR drop is 2.17% (VDD) and 2.36% (VSS) against 2%;
-  the bump pattern was not revised for the wider R2 die.
-- One of the top's 48 gate-level runs fails (final netlist, reset test,
-  random start 3): `hyp_ready` and `wgt_ready` are high at a clock edge
-  while `rst_n` is asserted. The RTL and the synthesized netlist pass the
-  same test; the cause was not found.
-- The lane's last picoseconds (setup, hold, clock-pin slew, 4 slew pins)
-  need an ECO stage on the routed database, which the project still lacks:
-  an ECO tried in R1 rerouted every net (`runs/eco_trial.rst`). The ECO
-  rounds of the 1.12 GHz bin need the same.
-- `LANE_CIN` stays 8, although 6 gives the lane count nearest the planned
-  24,000 cells (`runs/lane_cin.rst`). All three levels are above their
-  planned cell counts (24,000, 19,000 and 11,000); the lane and the
-  reconstruction unit are within the specification's limits, and the top's
-  29,587 placed cells exceed its 22,000, while its synthesized netlist
-  stays under the sign-off bar of 1.5 times that.
+- The top has not been routed or signed off at `LANE_CIN` 6. Its clock stage
+  read -70.7 ps of setup and -18.4 ps of hold. Flat timing, the top's scan
+  shift and its static IR drop with the new grid are unmeasured.
+- The lane fails static IR drop on VSS (1.69% against 1%) at a clock-tree
+  buffer; the cause was not traced.
+- The lane's clock pins reach 120.6 ps of slew at TT (47 pins) and 12 pins
+  reach 398.7 ps of slew at SS. The ECO stage repaired both, but its round
+  was kept out because incremental routing left 179 spacing violations
+  beside gated-clock nets with a non-default rule.
+- The 1.12 GHz ECO rounds have not started.
 - Mutants that survive are listed in `runs/runs.rst`, section 3.
