@@ -35,8 +35,9 @@ RTL and bench (commits fbed0fe and d39ade8):
 
 Flow:
 
-* The top balances its partition clock pins again at global route, on
-  routed clock wires (``cts_partitions.tcl``).
+* The top reports its partition clock offsets again at global route, on
+  routed clock wires (``cts_partitions.tcl``). Balancing there was tried
+  and dropped (section 4).
 * An ECO stage between detailed route and finish (``eco.tcl``).
 * The top's M8 and M9 straps are 1.8 um wide every 7.2 um, and each bump is
   centred on a crossing of its rail's straps, every crossing under the pad
@@ -109,9 +110,12 @@ set every partition within 10.9 ps of the top's mean on estimated wires:
 
 In the first global-route run the partitions moved again by up to 28 ps on
 routed wires, and the new step brought them back within 9.6 ps. That run
-and the next one stopped: the step lacked the ``block`` variable
-at that stage, and then repair refused the incrementally routed state
-(EST-0104), so the design is now routed again in full after the step.
+stopped because the step lacked the ``block`` variable at that stage. The
+next two stopped in ``repair_design`` with EST-0104 (inconsistent
+parasitics state), once straight after the step's incrementally routed
+changes and once after the design had been routed again in full. The step
+therefore only reports the offsets at global route now, and the top's
+global route was started again from the clock stage.
 
 Not run in R3: the top's routing, ECO and finish, the top's sign-off, flat
 timing and the top's scan shift. Static IR drop at the top, with the R3 grid

@@ -8,9 +8,9 @@
 # the mean clock arrival at the top's own registers, so each partition's
 # chain of delay buffers ahead of its clock pin is made longer or shorter
 # while that brings the partition's mean register latency closer to the
-# top's mean. The clock stage balances on estimated wires and the global
-# route stage again on routed ones, since routed wires moved the partitions
-# by up to 79 ps against the top's registers in run R2.
+# top's mean. The clock stage balances on estimated wires, and the global
+# route stage reports the offsets on routed ones, since routed wires moved
+# the partitions by up to 79 ps against the top's registers in run R2.
 proc partition_latency {master} {
     set file [open $::env(BUILD)/$master/${master}_slow.latency]
     set value [string trim [read $file]]
@@ -82,6 +82,11 @@ proc balance_partitions {report_name begin_change end_change} {
     global blocks chain_limit
     set top_latency [mean_clock_arrival clk slow]
 
+    # On routed wires the offsets are only reported. Changes bracketed by
+    # incremental routing left a state that repair refused (EST-0104), even
+    # after the design was routed again in full.
+    set measure_only [string match "global_route*" $begin_change]
+
     set report [open $report_name w]
     puts $report [format "%-10s %10s %10s %12s %10s %10s %8s" \
         instance pin_ps view_ps registers_ps before_ps offset_ps buffers]
@@ -93,7 +98,7 @@ proc balance_partitions {report_name begin_change end_change} {
 
         set before [partition_offset $name $master $top_latency]
         set offset $before
-        while {1} {
+        while {!$measure_only} {
             set count [llength [delay_chain $pin]]
             if {$offset < 0 && $count < $chain_limit} {
                 set change insert
@@ -124,11 +129,4 @@ proc balance_partitions {report_name begin_change end_change} {
     puts $report [format "top register mean latency %.1f ps (slow corner)" $top_latency]
     close $report
     puts [exec cat $report_name]
-
-    # Repair refused the incrementally routed state (EST-0104), so on routed
-    # wires the design is routed again in full before it goes on
-    if {[string match "global_route*" $begin_change]} {
-        global_route -congestion_iterations 50 -allow_congestion
-        estimate_parasitics -global_routing
-    }
 }
