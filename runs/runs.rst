@@ -257,6 +257,8 @@ V2    fbed0fe   ``signoff run ... --only coverage``, each level  lines and branc
 M5    d39ade8   ``signoff run ... --only mutants``, recon, top   recon 30/30, 19/20; top 30/30, 18/20 (section 3);
                                                                  lane 30/30, 19/20 at fbed0fe
 X2    fbed0fe   ``scripts/reset_x_check.sh``                     PASS: no control output unknown after reset
+C4    83e308f   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 38 minutes beside
+                ``NUM_CORES=3``                                  the top's flow at 12 threads; mutants pass at every level
 G2    c93bece   failing S2 gate-level run, traced alone          a reset edge on a clk edge from the bench's guard
                                                                  (``third_pass.rst``, section 1); fixed in
                                                                  d39ade8
