@@ -117,6 +117,23 @@ changes and once after the design had been routed again in full. The step
 therefore only reports the offsets at global route now, and the top's
 global route was started again from the clock stage.
 
-Not run in R3: the top's routing, ECO and finish, the top's sign-off, flat
+The restarted global route (measure only) found the partitions 9.6 ps late
+to 38.9 ps early against the top's mean (reconstruction unit -38.9 ps,
+lanes -15.7 to +9.6 ps). Its repair took setup from -235.7 to -104.6 ps at
+the slow corner and hold at the fast corner from -38.0 to -17.1 ps. The
+worst paths are the same as in R2:
+
+.. code-block:: text
+
+   ent_idx_ready (input port)         -> u_recon (east register)                 -104.6
+   u_recon_reset/edge_rst_n           -> u_symbol_writer/u_merge_high_gate/u_icg  -103.5
+   u_recon_reset/edge_rst_n           -> u_symbol_writer/u_merge_low_gate/u_icg    -97.5
+
+The first is the early reconstruction unit against a 65% input budget. The
+second and third run from the reset register beside the unit's ``rst_n``
+pin to the symbol writer's clock-gate enables in the top.
+
+Not run in R3: the top's detailed routing (started at the end of the
+session), ECO and finish, the top's sign-off, flat
 timing and the top's scan shift. Static IR drop at the top, with the R3 grid
 and sources, is therefore unmeasured.
