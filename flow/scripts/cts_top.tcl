@@ -557,6 +557,21 @@ proc change_stages {branch count} {
     }
 }
 
+# The reconstruction unit is clocked ahead of the top's registers. Its
+# entropy outputs and its rec_valid into the symbol writer's gates want an
+# earlier launch, and its entropy inputs want an earlier capture for hold,
+# while only those inputs' setup wants a later one (run R5).
+set branch_offsets {u_recon -12.0}
+
+proc branch_target {branch target} {
+    global branch_offsets
+    set name [dict get $branch name]
+    if {[dict exists $branch_offsets $name]} {
+        return [expr {$target + [dict get $branch_offsets $name]}]
+    }
+    return $target
+}
+
 # Each round moves every branch that is off its target by the stages that
 # its gap asks for, and undoes a move that leaves the branch no nearer. A
 # branch whose move was undone tries one stage fewer in the next round.
@@ -571,7 +586,7 @@ proc balance {selected target} {
             set name [dict get $branch name]
             set level [branch_level $branch]
             if {$level eq ""} continue
-            set gap [expr {$target - $level}]
+            set gap [expr {[branch_target $branch $target] - $level}]
             if {abs($gap) <= $balance_tolerance} continue
             set count [expr {max(1, round(abs($gap) / $stage_delay))}]
             if {[dict exists $limits $name]} {
@@ -592,7 +607,8 @@ proc balance {selected target} {
         set undone 0
         foreach entry $moved {
             lassign $entry branch before count
-            if {abs($target - [branch_level $branch]) >= abs($target - $before)} {
+            set wanted [branch_target $branch $target]
+            if {abs($wanted - [branch_level $branch]) >= abs($wanted - $before)} {
                 change_stages $branch [expr {-$count}]
                 dict set limits [dict get $branch name] [expr {abs($count) - 1}]
                 incr undone
@@ -612,7 +628,7 @@ proc latest_level {selected} {
     foreach branch $selected {
         set level [branch_level $branch]
         if {$level ne ""} {
-            lappend levels $level
+            lappend levels [expr {$level - [branch_target $branch 0.0]}]
         }
     }
     return [tcl::mathfunc::max {*}$levels]

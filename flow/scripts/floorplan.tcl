@@ -221,8 +221,11 @@ if {$level eq "ldec_top"} {
         incr index
     }
 
-    # North on M7: hyperprior over lanes 0 and 1, weights over lanes 2 and 3
-    spread_pins [ports_like hyp_valid hyp_ready hyp_data*] north {M7} \
+    # North on M7: hyperprior over lanes 0 and 1, weights over lanes 2 and 3.
+    # Each handshake pair sits at the inner end of its span, nearest the
+    # loader and the dealer in the band, since valid reaches their state
+    # registers within the port budget and the data is registered at the pins.
+    spread_pins [ports_like hyp_data* hyp_valid hyp_ready] north {M7} \
         [expr {[lindex $lane_x 0] + 2}] [expr {[lindex $lane_x 1] + $lane_width - 2}]
     spread_pins [ports_like wgt_valid wgt_ready wgt_data*] north {M7} \
         [expr {[lindex $lane_x 2] + 2}] [expr {[lindex $lane_x 3] + $lane_width - 2}]
@@ -231,14 +234,24 @@ if {$level eq "ldec_top"} {
     set east [ports_like ent_idx_valid ent_idx_ready ent_idx_data* ent_sym_valid ent_sym_ready ent_sym_data*]
     spread_pins [lreverse $east] east {M4 M6} [expr {$recon_y + 2}] [expr {$recon_y + $recon_height - 2}]
 
-    # South: latents out under the south-east stage
-    spread_pins [ports_like lat_valid lat_ready lat_data*] south {M5 M7} \
-        [expr {$die_width / 2}] [expr {$die_width - 10}]
+    # South: latents out right under the stage, whose registers gather in
+    # about 120 um east of the middle, with the handshake in the middle of
+    # the data. lat_ready selects all 256 output registers' inputs, so its
+    # fan-out tree and the output wires are shortest that way.
+    set lat_data [ports_like lat_data*]
+    set south [lrange $lat_data 0 127]
+    lappend south {*}[ports_like lat_valid lat_ready] {*}[lrange $lat_data 128 end]
+    spread_pins $south south {M5 M7} [expr {$die_width / 2 - 20}] [expr {$die_width / 2 + 160}]
 
-    # West: register port, then clocks, resets and scan
-    set west [ports_like reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*]
-    lappend west {*}[ports_like clk rst_n cfg_clk cfg_rst_n scan_en test_mode scan_in* scan_out*]
-    spread_pins [lreverse $west] west {M4 M6} 10.0 [expr {$die_height - 10.0}]
+    # West: clk alone at the band's height, where the trunk turns east, so
+    # that the tree needs no trunk stage up the edge. The register port lies
+    # above it, and resets, the configuration clock and scan below.
+    set band_y [expr {($lane_y + $sram_y + $sram_height) / 2}]
+    spread_pins [ports_like clk] west {M6} $band_y $band_y
+    spread_pins [lreverse [ports_like reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*]] \
+        west {M4 M6} [expr {$band_y + 4.0}] [expr {$die_height - 10.0}]
+    spread_pins [lreverse [ports_like rst_n cfg_clk cfg_rst_n scan_en test_mode scan_in* scan_out*]] \
+        west {M4 M6} 10.0 [expr {$band_y - 4.0}]
 }
 
 # ----------------------------------------------------------------------------
