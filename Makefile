@@ -237,7 +237,7 @@ power-sources: pdn-ldec_top
 # levels check reads the partitions' runs, so they go first. A failing check
 # does not stop the scripts; the target fails at the end.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: signoff-ldec_top
+signoff: signoff-ldec_top signoff-b0
 signoff-ldec_top: signoff-ldec_lane signoff-ldec_recon
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-% abstract-%
 	rc=0; \

@@ -110,4 +110,7 @@ $(addprefix signoff-b0-,$(LEVELS)): signoff-b0-%: eco-b0-%
 	    $(OPENROAD) -no_init -exit $(LDEC_ROOT)/scripts/cell_metrics.tcl || rc=1; \
 	$(if $(filter ldec_top,$*),LANE_NETLIST=$(call B0_DIR,ldec_lane)/final.odb RECON_NETLIST=$(call B0_DIR,ldec_recon)/final.odb) \
 	    OUT_DIR=$(call B0_DIR,$*)/scan_shift scripts/scan_shift_check.sh $* $(call B0_DIR,$*)/final.odb || rc=1; \
+	$(if $(filter ldec_top,$*),BUILD=$(call B0_DIR,$*)/levels CLK_PERIOD=$(B0_PERIOD) \
+	    REPORT=$(LDEC_ROOT)/runs/flat_timing_b0_$(B0_PERIOD).rpt \
+	    $(STA) -no_init -exit $(LDEC_ROOT)/scripts/flat_timing.tcl || rc=1;) \
 	exit $$rc
