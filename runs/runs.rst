@@ -256,6 +256,25 @@ S4     recon        PASS     none; setup +12.3 ps, hold +4.7 ps, IR drop 0.23%
 The project's own checks after S4: every chain shifts (lane 6,411 flops,
 reconstruction unit 5,104), and the routed SLVT shares are 12.7% and 23.0%.
 
+1.8 Top pins and clock offset (R5, R6)
+--------------------------------------
+
+Runs R5 and R6 rebuilt the top from its floorplan on the partitions of R4b,
+at 8 threads: R5 with the flow of commit c05d07d less the latents-out span
+and the reconstruction unit's clock offset, R6 with all of it. The record
+``fifth_pass.rst`` gives the causes and the windows of the entropy inputs.
+
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+R5     top          placement   +8.4        0           \-          0.10      \-     5,051       29,978
+R5     top          clock tree  -14.4       -272.7      -41.7       \-        \-     \-          57,759
+R5     top          global      -43.3       -5,814.4    -18.5       0         \-     \-          58,754
+R6     top          placement   -6.4        -56.6       \-          0.10      \-     5,013       29,780
+R6     top          clock tree  -5.5        -42.3       -36.4       \-        \-     \-          56,553
+R6     top          global      -9.9        -202.9      -18.9       0         \-     \-          57,556
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
 2. Function runs
 ================
 
