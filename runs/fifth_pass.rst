@@ -150,7 +150,47 @@ section 6; it was not run.
 =============
 
 R6 was taken to detailed routing, since its global route had no overflow
-and setup within 10 ps.
+and setup within 10 ps. The router came down from 13,815 violations after
+its first iteration to 1,742 after the second, but from the eleventh on it
+stayed between 58 and 44, all of one kind on M4 to M6:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 48.
+   Viol/Layer          M4     M5     M6
+   Rect Only           18     27      3
+
+M4 to M7 of the kit allow only rectangles, in the widths of each layer's
+width table (0.024, 0.12, 0.216 um on M4 and M5; 0.032, 0.16 um on M6 and
+M7). The trunk's rule ``clock_trunk`` had double width (0.048 and
+0.064 um), which no table holds, so every joint between a trunk wire and a
+narrow stub or via made a shape that is not a rectangle. At about four
+minutes an iteration the router would have run for another three hours to
+its limit of 64, so R6 was stopped after 20 iterations.
+
+Run R7 reran the clock stage with the rule at the minimum width and double
+spacing (commit of this record). Its figures are listed below.
+
+==============================================  ================  ================
+Figure                                          R6                R7
+==============================================  ================  ================
+Clock stage: setup, hold at FF                  -5.5, -36.4       -5.5, -26.0
+Clock stage: top register mean (range)          692.6 (650.0 to   692.8 (650.0 to
+                                                727.7)            724.7)
+Clock stage, global route: hold buffers         388, 2            269, 169
+Global route: setup, hold at FF                 -9.9, -18.9       -34.4, -5.9
+Global route: top register mean                 646.4             745.1
+==============================================  ================  ================
+
+The clock stage matches the branches on estimated wires, which do not see
+the rule's width, so its figures barely moved. On the global route's
+parasitics, which do, the trunk's wires at half the width put the top's
+registers 99 ps later, and each port path pays about a tenth of that in
+OCV: ``hyp_valid`` into ``u_hyp_loader/hyp_ready`` reads -34.4 ps,
+``ent_idx_ready`` into ``u_recon`` -33.8 ps and ``wgt_valid`` into the
+dealer's input gate -21.4 ps. R7 went on to detailed routing although its
+setup was beyond 20 ps, to find whether the rule alone caused R6's
+violations.
 
 6. Open items
 =============
@@ -171,3 +211,7 @@ and setup within 10 ps.
   first for this reason, and the dealer does not.
 * The windows of section 4 were read on estimated wires at the clock stage
   and on the unit alone, not on the routed top.
+* The trunk's resistance. A legal wide width (0.12 um on M4 and M5, 0.16 um
+  on M6 and M7) with minimum-width joints at the buffers' pins, or the
+  trunk on fewer and higher layers, would give back the 99 ps that R7 lost.
+  Neither was run.

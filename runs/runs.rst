@@ -261,8 +261,11 @@ reconstruction unit 5,104), and the routed SLVT shares are 12.7% and 23.0%.
 
 Runs R5 and R6 rebuilt the top from its floorplan on the partitions of R4b,
 at 8 threads: R5 with the flow of commit c05d07d less the latents-out span
-and the reconstruction unit's clock offset, R6 with all of it. The record
-``fifth_pass.rst`` gives the causes and the windows of the entropy inputs.
+and the reconstruction unit's clock offset, R6 with all of it, and R7 with
+the trunk's rule at the minimum width as well. R6's detailed route was
+stopped after 20 iterations with 44 violations left (its DRC column). The
+record ``fifth_pass.rst`` gives the causes and the windows of the entropy
+inputs.
 
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
@@ -273,6 +276,9 @@ R5     top          global      -43.3       -5,814.4    -18.5       0         \-
 R6     top          placement   -6.4        -56.6       \-          0.10      \-     5,013       29,780
 R6     top          clock tree  -5.5        -42.3       -36.4       \-        \-     \-          56,553
 R6     top          global      -9.9        -202.9      -18.9       0         \-     \-          57,556
+R6     top          detailed    \-          \-          \-          \-        44     \-          \-
+R7     top          clock tree  -5.5        -5.5        -26.0       \-        \-     \-          56,743
+R7     top          global      -34.4       -2,530.3    -5.9        0         \-     \-          58,133
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 
 2. Function runs

@@ -383,12 +383,16 @@ for {set tap 0} {$tap < 4} {incr tap} {
 # Rule and legal places
 # ----------------------------------------------------------------------------
 
-# Double width and spacing on the trunk, the taps and the cluster wires
+# Double spacing on the trunk, the taps and the cluster wires. The width
+# stays at the minimum, because M4 and M5 allow only the widths of their
+# width tables and shapes must be rectangles: at double width every joint
+# made a non-rectangular shape, and run R6 stopped its detailed route with
+# 44 such violations on M4 to M6 left after 20 iterations.
 set ndr_widths {}
 set ndr_spacings {}
 foreach layer {M4 M5 M6 M7} {
     set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-    lappend ndr_widths   $layer [expr {2 * [microns [$tech_layer getWidth]]}]
+    lappend ndr_widths   $layer [microns [$tech_layer getWidth]]
     lappend ndr_spacings $layer [expr {2 * [microns [$tech_layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings

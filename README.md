@@ -15,9 +15,14 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 at `LANE_CIN = 6` (24 MACs a lane). Run R4 rebuilt every level from
 synthesis; sign-off run S4 gives **SIGNOFF PASS** for both partitions,
 `ldec_lane` (setup +9.7 ps, hold +7.9 ps, static drop 0.80%) and
-`ldec_recon` (setup +12.3 ps, hold +4.7 ps). The top has been taken through
-its new clock tree and global route only and has no sign-off at
-`LANE_CIN` 6 (`runs/runs.rst`, section 1.7, and `runs/fourth_pass.rst`).
+`ldec_recon` (setup +12.3 ps, hold +4.7 ps). Their B0 databases at
+0.893 ns are SIGNOFF PASS too (run B1). The top was rebuilt on them with
+new pins and a clock offset for the reconstruction unit (runs R5 to R7,
+`runs/fifth_pass.rst`): its global route reads -9.9 ps of setup and
+-18.9 ps of hold at FF (R6). The top has no sign-off at `LANE_CIN` 6. Its
+entropy inputs cannot meet hold at the top with the reconstruction unit as
+built, which needs an RTL change in that unit (`runs/fifth_pass.rst`,
+section 4).
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
