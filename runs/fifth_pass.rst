@@ -190,7 +190,9 @@ OCV: ``hyp_valid`` into ``u_hyp_loader/hyp_ready`` reads -34.4 ps,
 ``ent_idx_ready`` into ``u_recon`` -33.8 ps and ``wgt_valid`` into the
 dealer's input gate -21.4 ps. R7 went on to detailed routing although its
 setup was beyond 20 ps, to find whether the rule alone caused R6's
-violations.
+violations. It did: R7's detailed route went from 11,810 violations after
+its first iteration to 784 after the third and to 0, with no Rect Only
+violation left.
 
 6. Open items
 =============
