@@ -118,15 +118,17 @@ Their partition budget is the top's 65% plus 20 ps for the top's port
 buffer and the 6 um channel to the die edge, plus 20 ps for the offset
 between the unit's registers and the top's (the top's clock tree holds it
 within 15 ps). That leaves the unit 256 ps between pin and flop at 926 ps,
-and ``ent_idx_ready`` reaches only four flops there: the two valid bits of
-the index slots, their head pointer and the sent flag.
+and ``ent_idx_ready`` reaches one flop there, the index sent flag, through
+one AND gate. Until run R8 it reached four flops (two output slots' valid
+bits, their head pointer and the sent flag) through four gates, and missed
+by 11.7 to 15.0 ps at the routed top (run R7).
 
 The top gates ``ent_idx_valid`` and ``ent_sym_ready`` at its east pins
 with a reset register of its own (``u_east_reset``), placed 3 um in from
 those pins. Gated inside the unit, as in run R2, the path ran from the
 unit's reset register through an input buffer, a wire and the gate, and
 missed the output budget by 38.6 ps. The unit's ``rst_n`` input gates only
-its entropy transfer counts. Until run R3 it also gated ``rec_valid``, and
+its symbol acceptance. Until run R3 it also gated ``rec_valid``, and
 that path reached the symbol writer's clock-gate enables across the die at
 -103.5 ps. The top drives ``u_recon.rst_n`` from a reset
 register beside the unit's south-east corner, where the pin sits, so the

@@ -79,6 +79,12 @@ waits.
 ``ent_idx_data`` is defined only while ``ent_idx_valid`` is 1, and may take
 any value while it is 0.
 
+``ent_idx_valid`` is 0 in the cycle after every index transfer. When the next
+index beat is waiting, ``ent_idx_valid`` rises again at the following edge,
+so index beats are transferred at most every second cycle of ``clk``. One
+index beat is needed every 18 cycles at ``LANE_CIN`` 6. The sender rule of
+section 1.1 is unchanged.
+
 1.3 Register port
 -----------------
 

@@ -510,16 +510,21 @@ Port                  Dir   Bits   Use
 from overflowing. The top gates ``ent_idx_valid`` and ``ent_sym_ready`` at
 its east pins with a reset register of its own, which is cleared by the
 core reset pin, so both fall as soon as the reset is asserted. The unit
-counts a transfer only while its ``rst_n`` is high.
+accepts a symbol beat only while its ``rst_n`` is high.
 
-Index beats leave the unit from two output slots, which form a ring behind
-the index FIFO. The slot at the tail is filled from the FIFO head whenever
-it is empty, and the port shows the slot at the head. ``ent_idx_ready``
-arrives late in the cycle, so it reaches only the two slot valid bits, the
-head pointer and the transfer flag, never the data slots' enables. Beats
-leave in FIFO order with the same timing as a single output register with
-a spare behind it. ``ent_idx_data`` is defined only while ``ent_idx_valid``
-is 1.
+Index beats leave the unit from one 48-bit output register behind the index
+FIFO, with a valid bit and a sent flag. ``ent_idx_ready`` arrives late in
+the cycle, so it passes one AND gate into the sent flag and reaches nothing
+else: ``ent_idx_valid`` is the valid bit with the sent flag clear. In the
+cycle after a transfer the flag holds ``ent_idx_valid`` low while the
+register reloads from the FIFO head, so beats leave in FIFO order at most
+every second cycle (the interface specification, section 1.2). One beat is
+needed every 18 cycles at ``LANE_CIN`` 6. The sent flag has no reset term,
+so that the ready path keeps its single gate. It clears one edge after the
+valid bit does; a transfer that it records as the reset starts never
+reached the top's gated pins, and the unit's own reset register clears all
+of it at the next edge. ``ent_idx_data`` is defined only while
+``ent_idx_valid`` is 1.
 
 6. Clocks, resets and modes
 ===========================

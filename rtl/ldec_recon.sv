@@ -78,7 +78,7 @@ module ldec_recon (
     // Reset register
     // ------------------------------------------------------------------------
 
-    // The entropy handshakes take rst_n straight from the pin, while the
+    // The symbol handshake takes rst_n straight from the pin, while the
     // unit's own flops take this registered copy, so the pin net drives only
     // a few gates.
     always_ff @(posedge clk) begin

@@ -36,14 +36,10 @@ module ldec_recon_east (
         end
     end
 
-    logic [1:0]  slot_valid_q;
-    logic [47:0] slot_data_q [2];
-    logic        head_q;
-    logic        tail_q;
-    logic        index_valid;
-    logic        index_fill;
-    logic        index_fire;
+    logic        out_valid_q;
+    logic [47:0] out_data_q;
     logic        index_sent_q;
+    logic        index_load;
 
     logic        symbol_valid_q;
     logic [63:0] symbol_data_q;
@@ -53,63 +49,49 @@ module ldec_recon_east (
     logic        symbol_ready_q;
 
     // The top gates ent_idx_valid and ent_sym_ready with a reset register of
-    // its own beside the east pins. A transfer is counted here only while
+    // its own beside the east pins. A symbol is accepted here only while
     // port_rst_n is high, which is exactly when that gate is open.
-    logic        index_accept;
     logic        symbol_accept;
 
-    assign index_accept  = index_valid && ent_idx_ready && port_rst_n;
     assign symbol_accept = ent_sym_valid && symbol_ready_q && port_rst_n;
 
     // ------------------------------------------------------------------------
-    // Index output slots
+    // Index output register
     // ------------------------------------------------------------------------
 
-    // ent_idx_ready arrives late in the cycle, so it reaches only the slot
-    // valid bits, the head pointer and the sent flag. The two slots form a
-    // ring: a slot is filled from the FIFO by state known at the clock edge,
-    // and the port shows the head slot through a multiplexer after the
-    // registers.
-    assign index_valid = slot_valid_q[head_q];
-    assign index_fill  = !index_empty && !slot_valid_q[tail_q];
-    assign index_pop   = index_fill;
-    assign index_fire  = index_valid && ent_idx_ready;
+    // ent_idx_ready arrives late in the cycle, so it passes one AND gate into
+    // the sent flag and reaches nothing else. The register reloads from the
+    // FIFO in the cycle after each transfer, while the flag holds
+    // ent_idx_valid low, so beats leave at most every second cycle.
+    assign index_load = !out_valid_q || index_sent_q;
+    assign index_pop  = index_load && !index_empty;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            slot_valid_q <= 2'b00;
-            head_q       <= 1'b0;
-            tail_q       <= 1'b0;
-        end else begin
-            if (index_fill) begin
-                slot_valid_q[tail_q] <= 1'b1;
-                tail_q               <= !tail_q;
-            end
-            if (index_fire) begin
-                slot_valid_q[head_q] <= 1'b0;
-                head_q               <= !head_q;
-            end
+            out_valid_q <= 1'b0;
+        end else if (index_load) begin
+            out_valid_q <= !index_empty;
         end
     end
 
-    // Loading the head of an empty FIFO is harmless, because the slot stays
-    // invalid.
+    // Loading the head of an empty FIFO is harmless, because out_valid_q
+    // stays 0.
     always_ff @(posedge clk) begin
-        if (index_fill) begin
-            slot_data_q[tail_q] <= index_head;
+        if (index_load) begin
+            out_data_q <= index_head;
         end
     end
 
+    // The flag takes no reset, to keep one gate on the ready path, and
+    // clears one edge after out_valid_q. A transfer that it records as the
+    // reset starts never reached the gated pins, and the unit's own reset
+    // clears it at the next edge.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            index_sent_q <= 1'b0;
-        end else begin
-            index_sent_q <= index_accept;
-        end
+        index_sent_q <= out_valid_q && !index_sent_q && ent_idx_ready;
     end
 
-    assign ent_idx_valid = index_valid;
-    assign ent_idx_data  = slot_data_q[head_q];
+    assign ent_idx_valid = out_valid_q && !index_sent_q;
+    assign ent_idx_data  = out_data_q;
 
     // ------------------------------------------------------------------------
     // Symbol input register
@@ -163,10 +145,22 @@ module ldec_recon_east (
     // Assertions
     // ------------------------------------------------------------------------
 
+    logic        index_taken_q;
+    logic        index_offered_q;
+    logic [47:0] index_offered_data_q;
+
+    always_ff @(posedge clk) begin
+        index_taken_q        <= ent_idx_valid && ent_idx_ready;
+        index_offered_q      <= ent_idx_valid && !ent_idx_ready;
+        index_offered_data_q <= ent_idx_data;
+    end
+
     always_ff @(posedge clk) begin
         if (rst_n && checks_armed) begin
             assert (!symbol_accept || (outstanding != 5'd0));
             assert (outstanding <= 5'd16);
+            assert (!(index_taken_q && ent_idx_valid));
+            assert (!index_offered_q || (ent_idx_valid && (ent_idx_data == index_offered_data_q)));
         end
     end
 

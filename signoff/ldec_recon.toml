@@ -64,7 +64,7 @@ load_ff    = 5.0
 [[timing.port]]
 name       = ["rst_n"]
 modes      = ["func"]
-input_pct  = [0, 8]                   # gates the entropy transfers inside the unit
+input_pct  = [0, 8]                   # gates the symbol acceptance inside the unit
 driver     = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -59,6 +59,13 @@ set touch_budget_pct 3.0
 # A miss must shrink by more than this to count as better (ps)
 set slack_tolerance  0.5
 
+# Rerouting the changed nets moves the coupling of paths that the round did
+# not touch. On the top's run R7 a round that cut the fast-corner hold miss
+# from 44.8 to 15.8 ps and the slew misses from 126 to 43 moved an untouched
+# input path by 0.6 ps of setup. A miss may grow by up to this much when the
+# sum of the timing misses shrinks (ps).
+set regrowth_ps      2.0
+
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
@@ -435,19 +442,37 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $build/eco_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/eco_timing.txt
 
-# A round is kept when routing is no less clean, no miss grows, and at least
-# one miss shrinks
+# A round is kept when routing is no less clean, no count grows, and at
+# least one miss shrinks. A timing miss may grow by up to regrowth_ps when the
+# sum of the timing misses shrinks by more than that growth.
 set misses_after [eco_misses $after]
 set better 0
 set worse {}
+set grown {}
+set timing_change 0.0
 dict for {name value} $misses_after {
     set earlier [dict get $misses_before $name]
-    set tolerance [expr {[string match *_ps_* $name] ? $slack_tolerance : 0}]
+    set timing [string match *_ps_* $name]
+    set tolerance [expr {$timing ? $slack_tolerance : 0}]
+    if {$timing} {
+        set timing_change [expr {$timing_change + $value - $earlier}]
+    }
     if {$value > $earlier + $tolerance} {
-        lappend worse $name
+        if {$timing && $value <= $earlier + $regrowth_ps} {
+            dict set grown $name [expr {$value - $earlier}]
+        } else {
+            lappend worse $name
+        }
     } elseif {$value < $earlier - $tolerance} {
         set better 1
     }
+}
+set growth 0.0
+dict for {name value} $grown {
+    set growth [expr {$growth + $value}]
+}
+if {[dict size $grown] > 0 && -$timing_change <= $growth} {
+    lappend worse {*}[dict keys $grown]
 }
 if {[dict get $counts drc_after] > ($drc_before eq "n/a" ? 0 : $drc_before)} {
     lappend worse drc_violations
