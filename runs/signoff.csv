@@ -27,18 +27,18 @@ ldec_recon,bench_symbol_write_latency,5
 ldec_recon,bench_tile_cycles,778916
 ldec_recon,bench_workload_end_ns,731146
 ldec_recon,bench_workload_start_ns,9868
-ldec_recon,cell_area_um2,5761.71
+ldec_recon,cell_area_um2,5656.44
 ldec_recon,core_area_um2,8869.42
 ldec_recon,die_area_um2,9317.76
 ldec_recon,excepted_endpoints,0
 ldec_recon,exceptions,4
-ldec_recon,hold_slack_ns,0.00468
+ldec_recon,hold_slack_ns,0.0057
 ldec_recon,period_ns,0.926
-ldec_recon,power_mw,5.58495
-ldec_recon,setup_slack_ns,0.012333
-ldec_recon,synth_cells,34448
-ldec_recon,timed_endpoints,20874
-ldec_recon,wire_length_um,238322
+ldec_recon,power_mw,5.53638
+ldec_recon,setup_slack_ns,0.025625
+ldec_recon,synth_cells,34151
+ldec_recon,timed_endpoints,20666
+ldec_recon,wire_length_um,235945
 ldec_recon_b0,bench_lane_macs,24
 ldec_recon_b0,bench_symbol_write_latency,5
 ldec_recon_b0,bench_tile_cycles,778916
