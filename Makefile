@@ -120,10 +120,23 @@ $(addprefix droute-,$(LEVELS)): droute-%: groute-%
 	$(call run_stage,$*,droute,$(BUILD)/$*/groute.odb $(SETTINGS) $(SCRIPTS)/droute.tcl, \
 	    $(FLOW_SETS),$(call or_run,$*,droute.tcl))
 
-# Repair of the last misses on the routed database, with incremental routing
+# Repair of the last misses on the routed database, with incremental routing,
+# in two rounds. The second starts from the first's database and parasitics,
+# so that it sees the routed wires of the first round's buffers; a round with
+# nothing left to repair writes its input through. The first round's files
+# keep the prefix round1_.
+eco_round1 = for f in eco.odb eco.spef eco_report.txt eco_timing.txt eco_changes.txt eco_drc.rpt; do \
+                 rm -f $(BUILD)/$(1)/round1_$$f; \
+                 if [ -f $(BUILD)/$(1)/$$f ]; then mv $(BUILD)/$(1)/$$f $(BUILD)/$(1)/round1_$$f; fi; \
+             done && \
+             if grep -q "eco.odb kept" $(BUILD)/$(1)/round1_eco_report.txt; \
+             then drc=$(BUILD)/$(1)/round1_eco_drc.rpt; else drc=$(BUILD)/$(1)/droute_drc.rpt; fi && \
+             ECO_INPUT=$(BUILD)/$(1)/round1_eco.odb ECO_INPUT_DRC=$$drc
 $(addprefix eco-,$(LEVELS)): eco-%: droute-%
 	$(call run_stage,$*,eco,$(BUILD)/$*/route.odb $(BUILD)/$*/droute_drc.rpt $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
-	    $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_leaves.tcl,$(FLOW_SETS),CORNERS="slow fast" $(call or_run,$*,eco.tcl))
+	    $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_leaves.tcl,$(FLOW_SETS) eco-rounds-2, \
+	    CORNERS="slow fast" $(call or_run,$*,eco.tcl) && \
+	    $(call eco_round1,$*) CORNERS="slow fast" $(call or_run,$*,eco.tcl))
 
 $(addprefix finish-,$(LEVELS)): finish-%: eco-%
 	$(call run_stage,$*,finish,$(BUILD)/$*/eco.odb $(SDC_DIR)/$*_func.sdc $(SETTINGS) \

@@ -114,12 +114,24 @@ and detailed routing starts only from a route without overflow.
 
 Repair on the first route's parasitics runs ``repair_design``, setup repair,
 hold repair with 10 ps of margin, and ``repair_design`` again with 20% slew
-and capacitance margins, since nothing repairs after the second route, which
-moves some nets. From run R2 the top repairs hold there too. Every stage
+and capacitance margins, since only the ECO stage repairs after the second
+route, which moves some nets. From run R2 the top repairs hold there too. Every stage
 reads the SDC only after its parasitics are estimated or read, because
 ``at_mean_arrival`` fixes the port budgets when the SDC is read. In run R1
 the top's global route read them on a clock without wires, which put the
 input hold of the top at -144 ps there against +8.4 ps after the tree.
+
+The ECO stage (``flow/scripts/eco.tcl``) repairs the routed database in two
+rounds. Each round extracts the database with OpenRCX, runs
+``repair_design`` with 5% slew and capacitance margins, then setup and hold
+repair with 8 ps margins, routes the changed nets incrementally, and
+extracts again. A round is kept when routing is no less clean, no count of
+misses grows and at least one miss shrinks; one timing miss may grow by up
+to 2 ps when the others shrink by more than twice as much, since rerouted
+nets move the coupling of paths that the round did not touch (run R7,
+``runs/sixth_pass.rst``). The second round starts from the first's
+database, so that it sees the routed wires of the first round's buffers. A
+round with nothing left to repair writes its input through.
 
 Every port but the clocks gets a ``BUFx2`` at placement (``buffer_ports``),
 so that the level above sees one known driver or load at each pin.

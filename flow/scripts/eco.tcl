@@ -148,25 +148,30 @@ proc net_signature {net} {
 # Routed database and its parasitics
 # ----------------------------------------------------------------------------
 
+# A round starts from the routed database, or from the previous round's
+# database (ECO_INPUT) with that round's router report (ECO_INPUT_DRC)
+set eco_input     [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/route.odb"}]
+set eco_input_drc [expr {[info exists ::env(ECO_INPUT_DRC)] ? $::env(ECO_INPUT_DRC) : "$build/droute_drc.rpt"}]
+
 file delete $build/eco.odb $build/eco_report.txt
 set before_spef $build/eco_before.spef
-extract_apart $build/route.odb $before_spef
+extract_apart $eco_input $before_spef
 
-read_db $build/route.odb
+read_db $eco_input
 set block [ord::get_db_block]
 load_timing $before_spef
 
 set before [eco_figures]
-set drc_before [drc_count $build/droute_drc.rpt]
+set drc_before [drc_count $eco_input_drc]
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
 proc write_eco_report {after result counts} {
-    global build before drc_before started
+    global build before drc_before started eco_input
     set report [open $build/eco_report.txt w]
-    puts $report "ECO round on route.odb, clock period $::env(CLK_PERIOD) ps"
+    puts $report "ECO round on [file tail $eco_input], clock period $::env(CLK_PERIOD) ps"
     puts $report "Functional SDC with scan_en and test_mode free, clock pin slew at the slow corner"
     puts $report ""
     puts $report [format "%-26s %10s %10s" figure before after]
@@ -191,9 +196,9 @@ proc write_eco_report {after result counts} {
 }
 
 proc write_through {after reason counts} {
-    global build
-    file copy -force $build/route.odb $build/eco.odb
-    write_eco_report $after "route.odb written through unchanged, $reason" $counts
+    global build eco_input
+    file copy -force $eco_input $build/eco.odb
+    write_eco_report $after "[file tail $eco_input] written through unchanged, $reason" $counts
     exit
 }
 
