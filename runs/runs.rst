@@ -281,6 +281,42 @@ R7     top          clock tree  -5.5        -5.5        -26.0       \-        \-
 R7     top          global      -34.4       -2,530.3    -5.9        0         \-     \-          58,133
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 
+1.9 Routed top, index output change and run R8
+-----------------------------------------------
+
+R7 went on through detailed routing, ECO, finish and GDS with the flow of
+commit 3c2c309; R7e repeated its ECO stage in a scratch copy with the keep
+rule of commit 2d1bf91. R8 rebuilt the reconstruction unit from synthesis
+with the RTL of commit 2d1bf91 (6 threads), and the top from its floorplan
+on it (8 threads), with the two-round ECO stage of commit c035832. The lane
+is R4's. The record ``sixth_pass.rst`` gives the causes behind these
+figures.
+
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+R7     top          final       -11.7       -21.8       -44.8       \-        0      \-          58,133
+R7e    top          final       -12.3       -19.6       -15.8       \-        0      \-          59,026
+R8     recon        placement   +49.7       0           \-          0.10      \-     5,146       34,364
+R8     recon        clock tree  +36.2       0           +9.1        \-        \-     \-          41,656
+R8     recon        global      +17.2       0           +6.0        0         \-     \-          41,734
+R8     recon        final       +22.0       0           +5.7        \-        0      5,656       41,734
+R8     top          placement   -2.0        -15.5       \-          0.10      \-     5,013       29,762
+R8     top          clock tree  -7.8        -7.8        -24.3       \-        \-     \-          56,745
+R8     top          global      -49.4       -92.2       -28.4       0         \-     \-          58,303
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Open items (``signoff/pending``)
+=====  ===========  =======  ===========================================================
+S5     recon        PASS     none; setup +25.6 ps, hold +5.7 ps, IR drop 0.25% (R8)
+S5     lane         PASS     none; R4's database again, on the RTL of commit 2d1bf91:
+                             setup +9.7 ps, hold +7.9 ps, IR drop 0.80%
+S6a    top (R7e)    FAIL     ``--only timing,power,ir``: setup -12.3 ps, hold -15.75 ps
+                             at FF (46 endpoints), slew 43 pins at up to 353.8 ps; IR
+                             drop 0.68% and clocks pass (the rows for them had to go)
+=====  ===========  =======  ===========================================================
+
 2. Function runs
 ================
 

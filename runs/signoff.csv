@@ -44,18 +44,18 @@ ldec_recon_b0,bench_symbol_write_latency,5
 ldec_recon_b0,bench_tile_cycles,778916
 ldec_recon_b0,bench_workload_end_ns,731146
 ldec_recon_b0,bench_workload_start_ns,9868
-ldec_recon_b0,cell_area_um2,5761.71
+ldec_recon_b0,cell_area_um2,5656.44
 ldec_recon_b0,core_area_um2,8869.42
 ldec_recon_b0,die_area_um2,9317.76
 ldec_recon_b0,excepted_endpoints,0
 ldec_recon_b0,exceptions,4
-ldec_recon_b0,hold_slack_ns,0.00468
+ldec_recon_b0,hold_slack_ns,0.0057
 ldec_recon_b0,period_ns,0.893
-ldec_recon_b0,power_mw,5.78041
-ldec_recon_b0,setup_slack_ns,0.013981
-ldec_recon_b0,synth_cells,34448
-ldec_recon_b0,timed_endpoints,20874
-ldec_recon_b0,wire_length_um,238322
+ldec_recon_b0,power_mw,5.73005
+ldec_recon_b0,setup_slack_ns,0.014075
+ldec_recon_b0,synth_cells,34151
+ldec_recon_b0,timed_endpoints,20666
+ldec_recon_b0,wire_length_um,235945
 ldec_top,bench_lane_macs,32
 ldec_top,bench_symbol_write_latency,5
 ldec_top,bench_tile_cycles,571749

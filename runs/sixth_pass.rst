@@ -1,0 +1,111 @@
+.. ===========================================================================
+.. sixth_pass.rst : the routed top, the index output change and run R8
+.. ===========================================================================
+
+================================================================
+Routed top, index output of the reconstruction unit and run R8
+================================================================
+
+This record covers the end of run R7 (the top's detailed route, ECO,
+finish and GDS), sign-off of R7's ECO database on timing, power and static
+drop (run R7e, S6a), the change of the reconstruction unit's index output
+(commit 2d1bf91), the unit's rebuild and sign-off (R8, S5), and the top's
+rebuild on it (R8). Figures are the flow's own unless sign-off is named.
+Every top run used 8 threads, the reconstruction unit 6 and the lane 6.
+
+1. Run R7 after detailed routing
+================================
+
+R7's detailed route ended with 0 violations. Its ECO stage then repaired the
+routed database with the flow's margins (8 ps of setup and hold, 5% of
+slew):
+
+==============================  ===========  ===========
+Figure (flow, both corners)     route.odb    after ECO
+==============================  ===========  ===========
+Setup at SS (ps)                -11.7        -12.3
+Hold at SS (ps)                 -32.0        +2.0
+Hold at FF (ps)                 -44.8        -15.8
+Slew misses                     126          43
+Clock-pin slew at SS (ps)       92.1         65.6
+Cells added, resized            \-           893, 35 (1.60% of 58,133)
+Router violations               0            0
+==============================  ===========  ===========
+
+The ECO stage kept a round only when no miss grew by more than 0.5 ps. The
+setup miss, ``ent_idx_ready`` into ``u_recon``, which the round did not
+touch, grew by 0.6 ps when 1,795 rerouted nets changed its neighbours'
+coupling, so the round was dropped and route.odb went to finish with 44.8 ps
+of hold miss. The stage now keeps a round in which one timing miss grows by
+up to 2 ps when the others shrink by more than twice as much (commit
+2d1bf91). Rerun on the same route.odb in a scratch copy (run R7e, same
+thread count), the round came out identical and was kept.
+
+1.1 Sign-off of R7e on timing, power and static drop (S6a)
+-----------------------------------------------------------
+
+``signoff run signoff/ldec_top.toml --only timing,power,ir`` on R7e, with the
+reconstruction unit of S4 (the RTL before commit 2d1bf91). DRC, LVS,
+routing, gate-level runs and the function checks were not run on R7e.
+
+=================================  ==========================================
+Figure                             S6a (R7e)
+=================================  ==========================================
+Setup, func, SS                    -12.3 ps, ``ent_idx_ready`` into
+                                   ``u_recon``; 2 endpoints miss
+Hold, func, FF                     -15.75 ps, ``u_hyp_loader/wr_data[89]``
+                                   into ``u_hbuf0/u_ram/wd_in[89]``;
+                                   46 endpoints miss
+Hold, func, TT                     -0.7 ps, ``wr_data[32]`` into a scan input
+Slew, SS                           43 pins over 320 ps, worst 353.8 ps at
+                                   ``u_weight_dealer/g_lane[0].lane_data_q[13]/D``
+Static drop                        0.68% (limit 2%); passes
+Clocks                             passes: register clock-pin slew 47.0 ps at
+                                   TT, port skew 34.3 ps
+Power                              64.8 mW, of which SRAMs 55.7 mW
+=================================  ==========================================
+
+The routed clock metrics of R7e (``scripts/clock_metrics.tcl``): the top's
+6,004 registers at 694.4 ps mean at SS, 635.6 to 731.6 ps (96.0 ps
+spread); the lanes' clock pins at 442.4 to 456.7 ps and the unit's at
+454.7 ps. The SRAM clock pins read 689.7 to 705.7 ps at SS and 453.0 to
+471.2 ps at FF, near the registers' mean, while the hyperprior loader's
+write-data registers behind their clock gate arrive about 90 ps earlier at
+FF (381 ps on the failing path). With the SRAMs' 50 ps hold time, those
+write-data inputs need more delay than the ECO round gave: the round's own
+estimate left them at about +3 ps, and the routed wires of its buffers
+left them at -15.75 ps.
+
+2. Index output of the reconstruction unit
+==========================================
+
+The setup miss from ``ent_idx_ready`` was the unit's: the pin reached four
+flops through an inverter, an OAI21 and an AND3 (155 ps at SS inside the
+unit), and at the top the port's budget is counted from the top's mean
+register latency, so the path paid the top's OCV on about 650 ps of clock.
+Commit 2d1bf91 replaces the two output slots with one 48-bit register and a
+sent flag: ``ent_idx_ready`` passes one AND3 into the flag and reaches
+nothing else, and ``ent_idx_valid`` is the register's valid bit with the
+flag clear. Beats leave at most every second cycle, against one needed
+every 18 at ``LANE_CIN`` 6 (interface specification, section 1.2). The
+bench passes at both levels with 778,916 tile cycles and a symbol-to-write
+latency of 5, unchanged; the reset-X check passes.
+
+Run R8 rebuilt the unit from synthesis at 6 threads (the S4 unit was built
+at 4). Sign-off S5 gives SIGNOFF PASS:
+
+=================================  ================  ================
+Figure (sign-off)                  S4 (old ring)     S5 (R8)
+=================================  ================  ================
+Setup, SS                          +12.3 ps          +25.6 ps
+Hold, FF                           +4.7 ps           +5.7 ps
+Synthesized cells                  34,448            34,151
+SLVT share, routed                 23.0%             22.9%
+Static drop                        0.23%             0.25%
+Mutants caught                     30/30, 19/20      30/30, 19/20
+=================================  ================  ================
+
+The scan shift simulation passes on the routed unit (one chain, 5,052
+flops). The lane's routed database did not change: its ECO stage ran again
+for the new rule and wrote the same database, so its finish stage was up to
+date.
