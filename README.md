@@ -12,17 +12,20 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 ![ldec_top after routing (run R2)](runs/ldec_top_route.png)
 
 **Status: partitions signed off, top not signed off.** The design is built
-at `LANE_CIN = 6` (24 MACs a lane). Run R4 rebuilt every level from
-synthesis; sign-off run S4 gives **SIGNOFF PASS** for both partitions,
-`ldec_lane` (setup +9.7 ps, hold +7.9 ps, static drop 0.80%) and
-`ldec_recon` (setup +12.3 ps, hold +4.7 ps). Their B0 databases at
-0.893 ns are SIGNOFF PASS too (run B1). The top was rebuilt on them with
-new pins and a clock offset for the reconstruction unit (runs R5 to R7,
-`runs/fifth_pass.rst`): its global route reads -9.9 ps of setup and
--18.9 ps of hold at FF (R6). The top has no sign-off at `LANE_CIN` 6. Its
-entropy inputs cannot meet hold at the top with the reconstruction unit as
-built, which needs an RTL change in that unit (`runs/fifth_pass.rst`,
-section 4).
+at `LANE_CIN = 6` (24 MACs a lane). Sign-off run S5 gives **SIGNOFF PASS**
+for both partitions: `ldec_lane` (run R4: setup +9.7 ps, hold +7.9 ps,
+static drop 0.80%) and `ldec_recon`, rebuilt in run R8 on the new index
+output of commit 2d1bf91 (setup +25.6 ps, hold +5.7 ps, static drop
+0.25%). At 0.893 ns (B0) the lane is SIGNOFF PASS (run B1); the
+reconstruction unit needs no change there (setup +14.1 ps) and is OPEN on
+one `tool:` row, since signoff will not compare a database with itself
+(run B2). The top has not had a whole sign-off run at `LANE_CIN` 6. R7's
+routed top, with the old reconstruction unit, read on timing, power and
+drop (S6a): setup -12.3 ps from `ent_idx_ready` (the path that commit
+2d1bf91 shortens), hold -15.75 ps at FF on 46 SRAM write-data inputs, 43
+slew misses up to 353.8 ps, static drop 0.68% and clocks passing. Run R8
+rebuilt the top on the new unit: detailed route clean, ECO in progress
+(`runs/sixth_pass.rst`).
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -34,34 +37,38 @@ flops in the reconstruction unit, `rec_valid` leaves the unit without the
 ## Targets and measured results
 
 The table below compares the specification's targets with the latest
-measurements at `LANE_CIN = 6` (RTL of commit ada3ce7, flow of 3a9798a for
-the partitions), from the runs named in `runs/runs.rst`. Timing is
-sign-off's figure (run S4) unless the flow is named; both use extracted
-parasitics, propagated clocks, 5% OCV and the SRAMs' 10% derate. The top's
-sign-off rows are still those of run R2 and sign-off S2, at `LANE_CIN` 8.
+measurements at `LANE_CIN = 6`, from the runs named in `runs/runs.rst`:
+the lane is R4 (RTL of commit ada3ce7, flow of 3a9798a), the
+reconstruction unit R8 (RTL of commit 2d1bf91, flow of c035832, which
+builds the same lane). Timing is sign-off's figure unless the flow is
+named; both use extracted parasitics, propagated clocks, 5% OCV and the
+SRAMs' 10% derate. The top's rows at `LANE_CIN` 6 come from sign-off S6a,
+which ran timing, power and drop only, on R7e (R7's routed top with the
+reconstruction unit before commit 2d1bf91).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Tile cycles at 32 MACs a lane | at most 640,000 | 584,187 (778,916 at 24 MACs) | B10, bench workload run |
-| Symbol-to-write latency | at most 9 cycles | 5 | B10, every bench run |
-| Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S4 |
-| Reconstruction unit setup and hold | met | +12.3 ps, +4.7 ps; SIGNOFF PASS | S4 |
-| Top setup and hold (`LANE_CIN` 8) | met | setup -105.6 ps (SS), hold -22.4 ps (FF) | S2 |
-| Top placement at `LANE_CIN` 6 | within 5% of the period | setup -10.7 ps | R3 placement |
+| Tile cycles at 32 MACs a lane | at most 640,000 | 584,187 (778,916 at 24 MACs) | S5, bench workload run |
+| Symbol-to-write latency | at most 9 cycles | 5 | S5, every bench run |
+| Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S5 (R4 database) |
+| Reconstruction unit setup and hold | met | +25.6 ps, +5.7 ps; SIGNOFF PASS | S5 (R8) |
+| Partitions at 0.893 ns (B0) | met | lane SIGNOFF PASS; recon setup +14.1 ps, hold +5.7 ps, OPEN on a `tool:` row | B1, B2 |
+| Top setup and hold | met | setup -12.3 ps (SS, `ent_idx_ready`), hold -15.75 ps (FF, 46 SRAM write-data inputs) | S6a (R7e) |
+| Top slew | at most 320 ps | 43 pins over, worst 353.8 ps (weight dealer and broadcast nets) | S6a (R7e) |
 | Flat timing, func (`LANE_CIN` 8) | met | setup -91.8 ps (slow), hold -35.3 ps (slow), -24.3 ps (fast) | F2, `runs/flat_timing_926.rpt` |
-| SLVT share (lane, recon) | at most 28% (plan 24%) | 12.7%, 23.0% | R4, `make metrics-final` |
-| Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R4, S4 |
-| Reconstruction unit utilization | 58% | 59.6% placed, 65.5% routed; 9,318 um2 against 9,400 | R4, S4 |
+| SLVT share (lane, recon) | at most 28% (plan 24%) | 12.7%, 22.9% | R4, R8, `make metrics-final` |
+| Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R4, S5 |
+| Reconstruction unit utilization | 58% | 58.0% placed, 64.3% routed; 9,318 um2 against 9,400 | R8, S5 |
 | Top outline | 2.5:1 | 705.0 x 282.1 um (2.5:1) | R3 |
-| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 37,100, 34,921, 29,793 | R4 placement |
-| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | V4, S4 |
-| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S4 (partitions), M7 (top) |
-| Scan chains shift | every chain | lane 6,411 flops, recon 5,104 | R4, `make scan-check` |
-| Clock latency and spread, slow | measured | lane 320.7 ps mean, 88.7 ps spread; recon 281.9, 45.5 | R4, `runs/clock_metrics_*.rpt` |
-| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 21.1 ps | S4 |
-| Static IR drop, DRC, LVS (recon) | 1%, clean | 0.23%; pass | S4 |
-| Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S4 |
-| Static IR drop (top, `LANE_CIN` 8) | 2% | 2.17% VDD, 2.36% VSS as built; 1.38%, 1.13% with the new grid and bumps (`signoff --only ir`) | S2, `runs/third_pass.rst` |
+| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 37,100, 34,364, 29,762 | R4, R8 placement |
+| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | V4, S5 |
+| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S5 (partitions), M7 (top) |
+| Scan chains shift | every chain | lane 6,411 flops, recon 5,052 | R4, R8, `make scan-check` |
+| Clock latency and spread, slow | measured | lane 320.7 ps mean, 88.7 ps spread; recon 288.1, 48.4; top registers 694.4, 96.0 | R4, R8, R7e, `runs/clock_metrics_*.rpt` |
+| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 24.4 ps, top 47.0 ps | S5, S6a |
+| Static IR drop, DRC, LVS (recon) | 1%, clean | 0.25%; pass | S5 |
+| Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S5 |
+| Static IR drop (top) | 2% | 0.68% with the committed bumps; DRC and LVS not run at `LANE_CIN` 6 | S6a (R7e) |
 
 ## Tools
 
@@ -110,21 +117,18 @@ rerun when the content of their inputs changes.
 
 ## Open items
 
-From runs R4, S4 and B1 (`runs/fourth_pass.rst`, `runs/b0_rounds.rst`):
+From runs R7 to R8 and sign-offs S5 and S6a (`runs/sixth_pass.rst`):
 
-- The top is not routed or signed off at `LANE_CIN` 6. At global route
-  (run R4c) it reads -87.0 ps of setup (input paths from `hyp_valid` and
-  `lat_ready`) and -23.4 ps of hold at FF. Its
-  rows in `signoff/pending` still give sign-off S2's figures at
-  `LANE_CIN` 8. Flat timing, the top's scan shift, gate-level runs and
-  static IR drop are unmeasured at `LANE_CIN` 6.
-- The top's clock stage and global route were run again with the committed
-  tree script (run R4c): setup -87.0 ps and hold -23.4 ps at global route.
-  The `clk` pin move that the tree record proposes (about 64 ps less
-  latency on estimated wires) is not applied.
-- One north reset register gates both `hyp_ready` and `wgt_ready`, whose
-  pins lie about 350 um apart (top placement -52.2 ps).
-- B0 (0.893 ns): the reconstruction unit and the lane are SIGNOFF PASS
-  after their rounds (run B1, `runs/b0_rounds.rst`); the top has no B0
-  database, and flat timing of the B0 hierarchy is not run.
+- The top has no whole sign-off run at `LANE_CIN` 6. Run R8 rebuilt it on
+  the new reconstruction unit; its figures are in `runs/runs.rst`,
+  section 1.9. S6a (R7e) left the SRAM write-data hold (-15.75 ps at FF)
+  and 43 slew misses, which the second ECO round of commit c035832 is
+  meant to take; R7e itself was not run again with it.
+- Flat timing, the top's scan shift and its gate-level runs are not
+  measured at `LANE_CIN` 6.
+- B0: the top has no B0 database, and flat timing of the B0 hierarchy is
+  not run. The reconstruction unit's B0 sign-off is OPEN on a `tool:` row
+  (`signoff/pending`): with no change in either round, signoff refuses to
+  compare the B0 database with the A0 one, and `scripts/frozen_check.tcl`
+  stands in.
 - Mutants that survive are listed in `runs/runs.rst`, section 3.
