@@ -289,8 +289,10 @@ commit 3c2c309; R7e repeated its ECO stage in a scratch copy with the keep
 rule of commit 2d1bf91. R8 rebuilt the reconstruction unit from synthesis
 with the RTL of commit 2d1bf91 (6 threads), and the top from its floorplan
 on it (8 threads), with the two-round ECO stage of commit c035832. The lane
-is R4's. The record ``sixth_pass.rst`` gives the causes behind these
-figures.
+is R4's. R8's detailed row is the ECO stage's reading of route.odb; its
+first ECO round left 47 router violations and was dropped, and its second
+round, finish, GDS and sign-off were not run. The record
+``sixth_pass.rst`` gives the causes behind these figures.
 
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
@@ -304,6 +306,8 @@ R8     recon        final       +22.0       0           +5.7        \-        0 
 R8     top          placement   -2.0        -15.5       \-          0.10      \-     5,013       29,762
 R8     top          clock tree  -7.8        -7.8        -24.3       \-        \-     \-          56,745
 R8     top          global      -49.4       -92.2       -28.4       0         \-     \-          58,303
+R8     top          detailed    +4.8        \-          -26.3       \-        0      \-          58,303
+R8     top          ECO round   +4.2        \-          -11.0       \-        47     \-          59,033
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 
 =====  ===========  =======  ===========================================================

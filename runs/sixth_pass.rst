@@ -9,8 +9,9 @@ Routed top, index output of the reconstruction unit and run R8
 This record covers the end of run R7 (the top's detailed route, ECO,
 finish and GDS), sign-off of R7's ECO database on timing, power and static
 drop (run R7e, S6a), the change of the reconstruction unit's index output
-(commit 2d1bf91), the unit's rebuild and sign-off (R8, S5), and the top's
-rebuild on it (R8). Figures are the flow's own unless sign-off is named.
+(commit 2d1bf91), the unit's rebuild and sign-off (R8, S5), its B0 round
+(B2), and the top's rebuild on it (R8), whose ECO stage did not route
+clean. Figures are the flow's own unless sign-off is named.
 Every top run used 8 threads, the reconstruction unit 6 and the lane 6.
 
 1. Run R7 after detailed routing
@@ -109,3 +110,73 @@ The scan shift simulation passes on the routed unit (one chain, 5,052
 flops). The lane's routed database did not change: its ECO stage ran again
 for the new rule and wrote the same database, so its finish stage was up to
 date.
+
+3. The top on the new unit (R8)
+===============================
+
+R8 rebuilt the top from its floorplan on the unit of S5 and the lane of R4,
+with the flow of commit c035832 (clock tree and trunk rule as R7, the ECO
+stage in two rounds).
+
+==============================  ==========  ==========  ==========
+Figure (flow)                   R7          R8
+==============================  ==========  ==========  ==========
+Placement setup (ps)            -6.4 (R6)   -2.0
+Clock stage setup, hold FF      -5.5, -26.0 -7.8, -24.3
+Global route setup, hold FF     -34.4, -5.9 -49.4, -28.4
+Top register mean, global       745.1       749.0
+Detailed route violations       0           0 (88 min)
+Routed setup before ECO (ps)    -11.7       -2.3
+Routed hold at FF before ECO    -44.8       -26.2
+==============================  ==========  ==========  ==========
+
+The global route's setup miss of R8 was one net: ``u_broadcast/read_slice_q``
+selects 256 bits of the broadcast register, and the final slew repair of
+the global-route stage left an OAI21 of that tree at 352.9 ps on estimated
+wires. After detailed routing the worst setup path read -2.3 ps, and
+``ent_idx_ready`` no longer appears among the misses.
+
+The first ECO round's hold repair went from -26.2 ps (``u_hbuf0`` write
+data) to -9.6 ps on its own estimate, where it stopped at
+``u_recon/ent_sym_data[55]``: the symbol inputs have little setup slack at
+the top (+2.8 ps after the round's setup repair at ``ent_sym_data[39]``), so
+no hold buffer fits there. The unit alone reads +62.8 ps of setup and
++15.3 ps of hold on ``ent_sym_data[7]`` (R8), against +44.4 and +24.8 ps
+in R4; at the top the port budget, counted from the top's mean latency of
+about 700 ps, and the 5% OCV on that clock and on the unit's take about
+86 ps of the two together, so these inputs have no window left at the
+top. The symbol side of the unit did not change in commit 2d1bf91. What
+would open the window is less clock latency under the OCV: a trunk of a
+legal wide width (R6's illegal double width put the registers 99 ps
+earlier), or the unit's east input flops on an early branch of their own.
+Neither was run.
+
+The first ECO round on R8:
+
+==============================  ===========  ===========
+Figure (flow, both corners)     route.odb    after round 1
+==============================  ===========  ===========
+Setup at SS (ps)                +4.8         +4.2
+Hold at SS (ps)                 -14.9        +6.9
+Hold at FF (ps)                 -26.3        -11.0
+Slew misses                     116          39
+Clock-pin slew at SS (ps)       122.0        66.3
+Cells added, resized            \-           730, 32 (1.31% of 58,303)
+Router violations               0            47
+==============================  ===========  ===========
+
+Its detailed route stopped on a pin without an access point
+(``u_latents_out/g_entry[1].g_half[1].half_q[125]/D``, DRT-1231). The stage
+destroyed that net's wires and routed again, as written, and the second
+route held at 47 violations from its third iteration to its last: 29 shorts,
+11 cut-spacing and 6 end-of-line keep-out violations and one spacing
+violation, all on M2 in the band under the lanes (y 177 to 190 um), between
+the round's new buffer nets and nets already there. The round was dropped
+for them, and route.odb was written through. The second round would have
+started from that same database and repeated the first, so it was stopped
+after five minutes; the finish, GDS and sign-off of R8 were not run in this
+session. Run R8 therefore ends at a clean detailed route whose flow figures
+are setup +4.8 ps, hold -26.3 ps at FF and 116 slew misses, with an ECO
+round that fixes most of the hold and slew but does not route clean in the
+band. The round's buffers need room outside the band's M2, or the nets
+around them their wires destroyed as well; neither was tried.

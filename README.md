@@ -24,8 +24,11 @@ routed top, with the old reconstruction unit, read on timing, power and
 drop (S6a): setup -12.3 ps from `ent_idx_ready` (the path that commit
 2d1bf91 shortens), hold -15.75 ps at FF on 46 SRAM write-data inputs, 43
 slew misses up to 353.8 ps, static drop 0.68% and clocks passing. Run R8
-rebuilt the top on the new unit: detailed route clean, ECO in progress
-(`runs/sixth_pass.rst`).
+rebuilt the top on the new unit: its detailed route is clean, with setup
++4.8 ps, hold -26.3 ps at FF and 116 slew misses (flow figures). Its first
+ECO round took hold to -11.0 ps and slew to 39 misses but left 47 router
+violations on M2 in the band under the lanes, and was dropped; R8 has no
+finish, GDS or sign-off (`runs/sixth_pass.rst`).
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -120,10 +123,16 @@ rerun when the content of their inputs changes.
 From runs R7 to R8 and sign-offs S5 and S6a (`runs/sixth_pass.rst`):
 
 - The top has no whole sign-off run at `LANE_CIN` 6. Run R8 rebuilt it on
-  the new reconstruction unit; its figures are in `runs/runs.rst`,
-  section 1.9. S6a (R7e) left the SRAM write-data hold (-15.75 ps at FF)
-  and 43 slew misses, which the second ECO round of commit c035832 is
-  meant to take; R7e itself was not run again with it.
+  the new reconstruction unit (`runs/runs.rst`, section 1.9). Its ECO
+  round's buffers in the band under the lanes do not route clean on M2
+  (47 violations), so R8 stops at its detailed route (setup +4.8 ps, hold
+  -26.3 ps at FF, 116 slew misses). The second ECO round of commit c035832
+  has not yet run on a kept first round.
+- The entropy symbol inputs have no setup-plus-hold window at the top: the
+  first ECO round stopped at -9.6 ps of hold on `ent_sym_data` with +2.8 ps
+  of setup left. Less clock latency under the OCV (a legal wide trunk, or
+  an early branch for the unit's east input flops) would open it; neither
+  was run.
 - Flat timing, the top's scan shift and its gate-level runs are not
   measured at `LANE_CIN` 6.
 - B0: the top has no B0 database, and flat timing of the B0 hierarchy is
