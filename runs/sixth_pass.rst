@@ -180,3 +180,7 @@ are setup +4.8 ps, hold -26.3 ps at FF and 116 slew misses, with an ECO
 round that fixes most of the hold and slew but does not route clean in the
 band. The round's buffers need room outside the band's M2, or the nets
 around them their wires destroyed as well; neither was tried.
+
+The picture ``runs/ldec_top_route.png`` is R8's route.odb after the finish
+stage (fill, no ECO), drawn by the finish stage in a scratch copy and
+reduced with ``convert PICTURE -resize 800x -colors 32``.

@@ -9,7 +9,7 @@ talks to the entropy decoder and reconstructs each latent, and the top
 (`ldec_top`) holds the 12 buffer SRAMs, the sequencer and the register port.
 The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
-![ldec_top after routing (run R2)](runs/ldec_top_route.png)
+![ldec_top after detailed routing, before ECO (run R8)](runs/ldec_top_route.png)
 
 **Status: partitions signed off, top not signed off.** The design is built
 at `LANE_CIN = 6` (24 MACs a lane). Sign-off run S5 gives **SIGNOFF PASS**
