@@ -387,6 +387,11 @@ X3    ada3ce7   ``scripts/reset_x_check.sh``                     PASS
 Y1    ada3ce7   ``make synth-ldec_top``                          27,321 cells at ``LANE_CIN`` 6
 C5    609c467   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 25 minutes beside
                 ``NUM_CORES=3``                                  two helpers' runs; mutants pass at every level
+B11   2d1bf91   ``signoff run ... --only lock,design,bench``     9 of 9 (recon) and 10 of 10 (top) runs pass with
+                                                                 the new index output; tile_cycles 778,916,
+                                                                 symbol_write_latency 5
+C7    1047d58   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 45 minutes beside
+                ``NUM_CORES=3``                                  the top's ECO run; mutants pass at every level
 ====  ========  ===============================================  =================================================
 
 A star marks sources that held the symbol writer's reset register before
