@@ -319,6 +319,9 @@ S5     lane         PASS     none; R4's database again, on the RTL of commit 2d1
 S6a    top (R7e)    FAIL     ``--only timing,power,ir``: setup -12.3 ps, hold -15.75 ps
                              at FF (46 endpoints), slew 43 pins at up to 353.8 ps; IR
                              drop 0.68% and clocks pass (the rows for them had to go)
+S6b    top (R8)     FAIL     ``--only timing`` on R8's route.odb, no ECO round: setup
+                             +4.4 ps (met), hold -26.3 ps at FF (319 endpoints), slew 116
+                             pins at up to 495.5 ps, clock-pin slew 112.4 ps at TT
 =====  ===========  =======  ===========================================================
 
 2. Function runs

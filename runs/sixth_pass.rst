@@ -181,6 +181,16 @@ round that fixes most of the hold and slew but does not route clean in the
 band. The round's buffers need room outside the band's M2, or the nets
 around them their wires destroyed as well; neither was tried.
 
+Sign-off S6b timed R8's route.odb after the finish stage, in a scratch
+copy (``signoff run signoff/ldec_top.toml --only timing``): setup is met at
++4.4 ps (SS), so the index output change closed the top's setup; hold reads
+-26.3 ps at FF (319 endpoints, the SRAM write-data inputs first), -16.5 ps
+at TT and -14.8 ps at SS; 116 pins are over the 320 ps slew limit at SS
+(worst 495.5 ps, ``u_broadcast/_6050_/B``), and 29 register clock pins over
+60 ps at TT (112.4 ps). These are the misses that the dropped ECO round had
+mostly taken (section 1.1 shows R7e's round doing so). DRC, LVS, drop,
+power, gate-level runs and the function checks were not run on R8.
+
 The picture ``runs/ldec_top_route.png`` is R8's route.odb after the finish
 stage (fill, no ECO), drawn by the finish stage in a scratch copy and
 reduced with ``convert PICTURE -resize 800x -colors 32``.
