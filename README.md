@@ -27,8 +27,10 @@ slew misses up to 353.8 ps, static drop 0.68% and clocks passing. Run R8
 rebuilt the top on the new unit: its detailed route is clean, with setup
 +4.8 ps, hold -26.3 ps at FF and 116 slew misses (flow figures). Its first
 ECO round took hold to -11.0 ps and slew to 39 misses but left 47 router
-violations on M2 in the band under the lanes, and was dropped; R8 has no
-finish, GDS or sign-off (`runs/sixth_pass.rst`).
+violations on M2 in the band under the lanes, and was dropped. Timed by
+sign-off on that route (S6b, timing only), R8 meets setup at +4.4 ps and
+misses hold by 26.3 ps at FF, slew on 116 pins and clock-pin slew on 29
+(`runs/sixth_pass.rst`).
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -56,7 +58,7 @@ reconstruction unit before commit 2d1bf91).
 | Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S5 (R4 database) |
 | Reconstruction unit setup and hold | met | +25.6 ps, +5.7 ps; SIGNOFF PASS | S5 (R8) |
 | Partitions at 0.893 ns (B0) | met | lane SIGNOFF PASS; recon setup +14.1 ps, hold +5.7 ps, OPEN on a `tool:` row | B1, B2 |
-| Top setup and hold | met | setup -12.3 ps (SS, `ent_idx_ready`), hold -15.75 ps (FF, 46 SRAM write-data inputs) | S6a (R7e) |
+| Top setup and hold | met | setup -12.3 ps (SS, `ent_idx_ready`), hold -15.75 ps (FF, 46 SRAM write-data inputs) after R7's ECO round; setup +4.4 ps, hold -26.3 ps on R8 before any round | S6a (R7e), S6b (R8) |
 | Top slew | at most 320 ps | 43 pins over, worst 353.8 ps (weight dealer and broadcast nets) | S6a (R7e) |
 | Flat timing, func (`LANE_CIN` 8) | met | setup -91.8 ps (slow), hold -35.3 ps (slow), -24.3 ps (fast) | F2, `runs/flat_timing_926.rpt` |
 | SLVT share (lane, recon) | at most 28% (plan 24%) | 12.7%, 22.9% | R4, R8, `make metrics-final` |
