@@ -125,7 +125,13 @@ The ECO stage (``flow/scripts/eco.tcl``) repairs the routed database in two
 rounds. Each round extracts the database with OpenRCX, runs
 ``repair_design`` with 5% slew and capacitance margins, then setup and hold
 repair with 8 ps margins, routes the changed nets incrementally, and
-extracts again. A round is kept when routing is no less clean, no count of
+extracts again. A round that adds or resizes more than 150 cells gives each
+new cell a free site on both sides and routes every signal net again from
+its guides, with the trunk under its rule, and so does a round whose
+incremental route leaves violations. On run R8 of the top, 762 changed
+cells routed incrementally left 47 M2 violations between the new buffers
+and the nets beside them, while the full detailed route of that database
+had ended clean. A round is kept when routing is no less clean, no count of
 misses grows and at least one miss shrinks; one timing miss may grow by up
 to 2 ps when the others shrink by more than twice as much, since rerouted
 nets move the coupling of paths that the round did not touch (run R7,

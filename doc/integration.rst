@@ -271,16 +271,16 @@ Level           Edge    Layers       Pins    Ports
 ``ldec_recon``  east    M4, M6       116     ``ent_idx_*`` north of ``ent_sym_*``
 ``ldec_recon``  west    M4, M6       430     ``rc_*``, ``tbl_*``, clock and test
 ``ldec_recon``  south   M5           67      ``rec_*``, ``lat_space``, ``rst_n``
-``ldec_top``    north   M7           388     ``hyp_*`` over lanes 0 and 1, ``wgt_*``
+``ldec_top``    north   M7           389     ``hyp_*`` over lanes 0 and 1, ``wgt_*``
                                              over lanes 2 and 3, each handshake at the
-                                             inner end of its span
+                                             inner end of its span, ``clk`` alone over
+                                             the channel between lanes 1 and 2
 ``ldec_top``    east    M4, M6       116     ``ent_*``, level with the reconstruction
                                              unit's own pins
 ``ldec_top``    south   M5, M7       258     ``lat_*`` under the latents-out stage,
                                              handshake in the middle of the data
-``ldec_top``    west    M4, M6       103     ``clk`` alone at the band's height,
-                                             ``reg_*`` above it, the other clock,
-                                             resets and scan below
+``ldec_top``    west    M4, M6       102     ``reg_*`` above the band, ``cfg_clk``,
+                                             resets and scan below it
 ==============  ======  ===========  ======  ============================================
 
 The north pins are on M7 because they cross the lanes, whose supply straps

@@ -28,6 +28,7 @@ Port               Dir   Bits   Edge    Use
 ``wgt_valid``      in    1      north   weight beat valid
 ``wgt_ready``      out   1      north   weight beat ready
 ``wgt_data``       in    128    north   two 64-bit weight words
+``clk``            in    1      north   core clock
 ``ent_idx_valid``  out   1      east    index beat valid
 ``ent_idx_ready``  in    1      east    index beat ready
 ``ent_idx_data``   out   48     east    8 scale indices of 6 bits
@@ -43,7 +44,6 @@ Port               Dir   Bits   Edge    Use
 ``reg_wdata``      in    32     west    write data
 ``reg_ack``        out   1      west    register acknowledge
 ``reg_rdata``      out   32     west    read data, valid while ``reg_ack`` is 1
-``clk``            in    1      west    core clock
 ``rst_n``          in    1      west    core reset, active low
 ``cfg_clk``        in    1      west    configuration clock
 ``cfg_rst_n``      in    1      west    configuration reset, active low

@@ -664,7 +664,9 @@ entropy pins on the reconstruction unit's east edge and its gather and
 register pins on its west edge; at the top, ``hyp_`` and ``wgt_`` on the
 north edge on M7 (they cross the lanes on M7, because M6 carries the
 straps), ``ent_`` on the east edge, ``lat_`` on the south edge, and the
-register port, clocks, resets and scan ports on the west edge. Each level's
+register port, ``cfg_clk``, resets and scan ports on the west edge. The
+top's ``clk`` is on the north edge on M7, over the channel between lanes 1
+and 2, so that it enters the band at the centre of the clock tree. Each level's
 pin order is written to ``build/<level>/pin_order.txt``.
 
 Signals use M1 to M5 in a lane, M1 to M6 in the reconstruction unit and M1

@@ -61,6 +61,7 @@ set pin_rules {
     ldec_top {
         hyp_*  north {M7}
         wgt_*  north {M7}
+        clk    north {M7}
         ent_*  east  {M4 M6}
         lat_*  south {M5 M7}
         *      west  {M4 M6}

@@ -193,16 +193,12 @@ proc repeat_along {prefix points input} {
 }
 
 set trunk_nets [list $clock_net]
-set core [$block getCoreArea]
-set core_x [expr {[microns [$core xMin]] + 2.0}]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 
-# Root beside the pin, then along the west edge to the band, which runs
-# between the lanes and the SRAM row, and east to the H-tree's centre
-set root_net [add_buffer clk_root $trunk_cell $core_x $port_y $clock_net]
-lappend trunk_nets $root_net
-set centre_net [repeat_along clk_trunk [list $core_x $port_y $core_x $band_y $centre_x $band_y] $root_net]
+# The pin is on the north edge over the channel between the middle lanes.
+# Its wire runs down the channel to the root at the H-tree's centre in the
+# band, which runs between the lanes and the SRAM row.
+set centre_net [add_buffer clk_root $trunk_cell $centre_x $band_y $clock_net]
+lappend trunk_nets $centre_net
 
 # H-tree: the centre feeds both halves, each half feeds two taps under the
 # lanes' pins. Each tap feeds its lane and a chain that delays the top's own

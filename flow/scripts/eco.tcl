@@ -265,13 +265,43 @@ global_connect
 
 # Unchanged cells are locked, so that only new and resized cells move
 set locked {}
+set new_cells {}
+set resized_count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $placed $name]} {
+        lappend new_cells $inst
+        continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {[dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized_count
     }
+}
+
+# A round that adds or resizes many cells routes every signal net again from
+# the guides. On the top's run R8, 762 changed cells left 47 M2 violations
+# after 64 incremental iterations, while the full detailed route of the same
+# database had ended clean, and an incremental iteration there took 21 of the
+# full route's 88 minutes. Smaller rounds route the changed nets alone.
+set full_route_cells 150
+set full_route [expr {[llength $new_cells] + $resized_count > $full_route_cells}]
+
+# In a large round new cells keep one free site on each side. R8's hold
+# buffers had been packed between locked cells beside the SRAM write-data
+# pins, where the shorts and spacing faults stayed.
+if {$full_route} {
+    set padded {}
+    foreach inst $new_cells {
+        set instance [sta::find_instance [$inst getName]]
+        if {$instance ne "NULL"} {
+            lappend padded $instance
+        }
+    }
+    set_placement_padding -instances $padded -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -364,25 +394,46 @@ if {$share > $touch_budget_pct} {
 # Incremental routing
 # ----------------------------------------------------------------------------
 
-# The router drops the wires of the nets that it routes again, and every
-# other changed net loses its wires here
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+dict set counts routing [expr {$full_route ? "full, from the guides" : "incremental"}]
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
 
-# The tree's non-default rule (double spacing) is taken off every net. A
-# second detailed route over a routed block reads M1 and M2 spacing faults
-# between those nets and the cell pins and rails beside them. On run R3's
-# lane 64 iterations did not clear them, and on a small routed test block
-# with the rule taken off the second route was clean at once. Wires drawn
-# under the rule meet the default rules too.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
+proc signal_nets {} {
+    global block
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The tree's non-default rule (double spacing) is taken off every net for an
+# incremental route. A second detailed route over a routed block reads M1 and
+# M2 spacing faults between those nets and the cell pins and rails beside
+# them. On run R3's lane 64 iterations did not clear them, and on a small
+# routed test block with the rule taken off the second route was clean at
+# once. Wires drawn under the rule meet the default rules too. A full route
+# draws the trunk under its rule again.
+if {$full_route} {
+    destroy_wires [signal_nets]
+} else {
+    destroy_wires [dict values $changed_nets]
+    set rules {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend rules $net [$net getNonDefaultRule]
+            $net setNonDefaultRule NULL
+        }
     }
 }
 
@@ -424,7 +475,29 @@ while {[catch {tee -file $routing_log route_details} message]} {
     }
     puts "eco: $freed nets without pin access lose their wires, routing again"
 }
-dict set counts nets_rerouted [dict size $changed_nets]
+if {[drc_count $build/eco_drc.rpt] eq "n/a"} {
+    error "eco: the router wrote no report $build/eco_drc.rpt"
+}
+
+# An incremental route that leaves violations is followed by a full one
+if {!$full_route && [drc_count $build/eco_drc.rpt] > 0} {
+    puts "eco: [drc_count $build/eco_drc.rpt] violations after the incremental route, routing every net again"
+    file rename -force $build/eco_drc.rpt $build/eco_drc_incremental.rpt
+    destroy_wires [signal_nets]
+    foreach {net rule} $rules {
+        $net setNonDefaultRule $rule
+    }
+    set full_route 1
+    dict set counts routing "full, from the guides, after [drc_count $build/eco_drc_incremental.rpt] incremental violations"
+    if {[catch {tee -file $routing_log route_details} message]} {
+        error "eco: detailed routing failed ($message)"
+    }
+}
+if {$full_route} {
+    dict set counts nets_rerouted "all ([llength [signal_nets]])"
+} else {
+    dict set counts nets_rerouted [dict size $changed_nets]
+}
 dict set counts drc_after [drc_count $build/eco_drc.rpt]
 if {[dict get $counts drc_after] eq "n/a"} {
     error "eco: the router wrote no report $build/eco_drc.rpt"

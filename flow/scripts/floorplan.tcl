@@ -243,11 +243,16 @@ if {$level eq "ldec_top"} {
     lappend south {*}[ports_like lat_valid lat_ready] {*}[lrange $lat_data 128 end]
     spread_pins $south south {M5 M7} [expr {$die_width / 2 - 20}] [expr {$die_width / 2 + 160}]
 
-    # West: clk alone at the band's height, where the trunk turns east, so
-    # that the tree needs no trunk stage up the edge. The register port lies
-    # above it, and resets, the configuration clock and scan below.
+    # North: clk alone over the channel between lanes 1 and 2, above the
+    # tree's centre. From the west edge the trunk ran 350 um to the centre,
+    # about 130 ps at SS, and the entropy inputs lose a share of the top's
+    # latency to OCV, since their budget counts from the mean register.
+    set clock_x [expr {[lindex $lane_x 1] + $lane_width + $lane_channel / 2}]
+    spread_pins [ports_like clk] north {M7} $clock_x $clock_x
+
+    # West: the register port above the band, and resets, the
+    # configuration clock and scan below it
     set band_y [expr {($lane_y + $sram_y + $sram_height) / 2}]
-    spread_pins [ports_like clk] west {M6} $band_y $band_y
     spread_pins [lreverse [ports_like reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*]] \
         west {M4 M6} [expr {$band_y + 4.0}] [expr {$die_height - 10.0}]
     spread_pins [lreverse [ports_like rst_n cfg_clk cfg_rst_n scan_en test_mode scan_in* scan_out*]] \
