@@ -324,6 +324,33 @@ S6b    top (R8)     FAIL     ``--only timing`` on R8's route.odb, no ECO round: 
                              pins at up to 495.5 ps, clock-pin slew 112.4 ps at TT
 =====  ===========  =======  ===========================================================
 
+1.10 Top with ``clk`` on the north edge (R9)
+--------------------------------------------
+
+R9 rebuilt the top from its floorplan with the flow of commit 55b9d86:
+``clk`` on the north edge over the H-tree's centre, and the ECO stage's
+routing rule for large rounds. The partitions are R4's lane and R8's unit;
+their ECO stages ran again under the new rule and wrote the same
+databases. The detailed row is sign-off's way of reading route.odb, one
+corner at a time on the ECO stage's extraction (SS for setup, FF for hold).
+The record ``seventh_pass.rst`` gives the causes behind these figures.
+
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+R9     top          placement   +13.0       0           \-          0.10      \-     5,017       29,740
+R9     top          clock tree  +1.0        0           +1.0        \-        \-     \-          56,687
+R9     top          global      -42.9       -436.2      -29.3       0         \-     \-          58,363
+R9     top          detailed    -15.5       \-          -29.1       \-        0      \-          58,363
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Open items (``signoff/pending``)
+=====  ===========  =======  ===========================================================
+S7     recon (B0)   OPEN     ``ldec_recon_b0:frozen`` (tool row); signoff 1.6d stops the
+                             check as 1.2 did; 27 checks pass
+=====  ===========  =======  ===========================================================
+
 2. Function runs
 ================
 
@@ -395,6 +422,8 @@ B11   2d1bf91   ``signoff run ... --only lock,design,bench``     9 of 9 (recon) 
                                                                  symbol_write_latency 5
 C7    1047d58   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 45 minutes beside
                 ``NUM_CORES=3``                                  the top's ECO run; mutants pass at every level
+C8    55b9d86   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 25 minutes beside
+                ``NUM_CORES=3``                                  R9's ECO stage; mutants pass at every level
 ====  ========  ===============================================  =================================================
 
 A star marks sources that held the symbol writer's reset register before

@@ -19,18 +19,18 @@ output of commit 2d1bf91 (setup +25.6 ps, hold +5.7 ps, static drop
 0.25%). At 0.893 ns (B0) the lane is SIGNOFF PASS (run B1); the
 reconstruction unit needs no change there (setup +14.1 ps) and is OPEN on
 one `tool:` row, since signoff will not compare a database with itself
-(run B2). The top has not had a whole sign-off run at `LANE_CIN` 6. R7's
-routed top, with the old reconstruction unit, read on timing, power and
-drop (S6a): setup -12.3 ps from `ent_idx_ready` (the path that commit
-2d1bf91 shortens), hold -15.75 ps at FF on 46 SRAM write-data inputs, 43
-slew misses up to 353.8 ps, static drop 0.68% and clocks passing. Run R8
-rebuilt the top on the new unit: its detailed route is clean, with setup
-+4.8 ps, hold -26.3 ps at FF and 116 slew misses (flow figures). Its first
-ECO round took hold to -11.0 ps and slew to 39 misses but left 47 router
-violations on M2 in the band under the lanes, and was dropped. Timed by
-sign-off on that route (S6b, timing only), R8 meets setup at +4.4 ps and
-misses hold by 26.3 ps at FF, slew on 116 pins and clock-pin slew on 29
-(`runs/sixth_pass.rst`).
+(run B2; tried again with signoff 1.6d in S7, same stop). The top has not
+had a whole sign-off run at `LANE_CIN` 6. Run R8's routed top met setup at
+sign-off (S6b, +4.4 ps) but its ECO round did not route clean, and its
+entropy symbol inputs had no setup-plus-hold window, because their budget
+counts from the top's mean register latency (about 700 ps at SS) and the
+OCV falls on all of it. Run R9 moves `clk` to the north edge over the clock
+tree's centre: the top's registers sit about 150 ps earlier (541.5 ps at
+SS), the symbol inputs read +12.4 ps of setup and +11.5 ps of hold at FF on
+the clean detailed route, before any repair, and the worst misses there are
+-15.5 ps of setup (`wgt_valid` into the weight dealer's input clock gate)
+and -29.1 ps of hold at FF. R9's ECO stage, which now routes a large round
+in full, was still running at this commit (`runs/seventh_pass.rst`).
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -58,7 +58,7 @@ reconstruction unit before commit 2d1bf91).
 | Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S5 (R4 database) |
 | Reconstruction unit setup and hold | met | +25.6 ps, +5.7 ps; SIGNOFF PASS | S5 (R8) |
 | Partitions at 0.893 ns (B0) | met | lane SIGNOFF PASS; recon setup +14.1 ps, hold +5.7 ps, OPEN on a `tool:` row | B1, B2 |
-| Top setup and hold | met | setup -12.3 ps (SS, `ent_idx_ready`), hold -15.75 ps (FF, 46 SRAM write-data inputs) after R7's ECO round; setup +4.4 ps, hold -26.3 ps on R8 before any round | S6a (R7e), S6b (R8) |
+| Top setup and hold | met | setup -12.3 ps (SS, `ent_idx_ready`), hold -15.75 ps (FF, 46 SRAM write-data inputs) after R7's ECO round; setup +4.4 ps, hold -26.3 ps on R8 before any round; R9 (`clk` north) before its ECO stage: setup -15.5 ps, hold -29.1 ps, `ent_sym_data` +12.4 and +11.5 ps (one-corner reads of route.odb, not sign-off) | S6a (R7e), S6b (R8), R9 |
 | Top slew | at most 320 ps | 43 pins over, worst 353.8 ps (weight dealer and broadcast nets) | S6a (R7e) |
 | Flat timing, func (`LANE_CIN` 8) | met | setup -91.8 ps (slow), hold -35.3 ps (slow), -24.3 ps (fast) | F2, `runs/flat_timing_926.rpt` |
 | SLVT share (lane, recon) | at most 28% (plan 24%) | 12.7%, 22.9% | R4, R8, `make metrics-final` |
@@ -69,7 +69,7 @@ reconstruction unit before commit 2d1bf91).
 | Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | V4, S5 |
 | Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S5 (partitions), M7 (top) |
 | Scan chains shift | every chain | lane 6,411 flops, recon 5,052 | R4, R8, `make scan-check` |
-| Clock latency and spread, slow | measured | lane 320.7 ps mean, 88.7 ps spread; recon 288.1, 48.4; top registers 694.4, 96.0 | R4, R8, R7e, `runs/clock_metrics_*.rpt` |
+| Clock latency and spread, slow | measured | lane 320.7 ps mean, 88.7 ps spread; recon 288.1, 48.4; top registers 694.4, 96.0 (R7e), 541.5 mean on R9's route (one-corner read) | R4, R8, R7e, R9, `runs/clock_metrics_*.rpt` |
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 24.4 ps, top 47.0 ps | S5, S6a |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.25%; pass | S5 |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S5 |
@@ -122,19 +122,19 @@ rerun when the content of their inputs changes.
 
 ## Open items
 
-From runs R7 to R8 and sign-offs S5 and S6a (`runs/sixth_pass.rst`):
+From runs R7 to R9 and sign-offs S5 to S7 (`runs/sixth_pass.rst`,
+`runs/seventh_pass.rst`):
 
-- The top has no whole sign-off run at `LANE_CIN` 6. Run R8 rebuilt it on
-  the new reconstruction unit (`runs/runs.rst`, section 1.9). Its ECO
-  round's buffers in the band under the lanes do not route clean on M2
-  (47 violations), so R8 stops at its detailed route (setup +4.8 ps, hold
-  -26.3 ps at FF, 116 slew misses). The second ECO round of commit c035832
-  has not yet run on a kept first round.
-- The entropy symbol inputs have no setup-plus-hold window at the top: the
-  first ECO round stopped at -9.6 ps of hold on `ent_sym_data` with +2.8 ps
-  of setup left. Less clock latency under the OCV (a legal wide trunk, or
-  an early branch for the unit's east input flops) would open it; neither
-  was run.
+- The top has no whole sign-off run at `LANE_CIN` 6. Run R9 (commit
+  55b9d86) reached a clean detailed route; its ECO stage, finish, GDS and
+  sign-off had not ended at this commit. On its route the worst setup miss
+  is `wgt_valid` into `u_weight_dealer/u_in_gate/u_icg/ENA` (-15.5 ps at
+  SS), since the gate is clocked ahead of its registers by its own tree
+  and the enable's wire arrives at 161.5 ps of slew; hold misses by up to
+  29.1 ps at FF and slew on 111 pins at SS before the ECO stage.
+- The ECO stage's resizer stopped with RSZ-0074 on a scratch copy of the
+  reconstruction unit at 780 ps (deep setup repair); it has not occurred
+  at any level's own period and is not handled.
 - Flat timing, the top's scan shift and its gate-level runs are not
   measured at `LANE_CIN` 6.
 - B0: the top has no B0 database, and flat timing of the B0 hierarchy is
