@@ -332,7 +332,8 @@ R9 rebuilt the top from its floorplan with the flow of commit 55b9d86:
 routing rule for large rounds. The partitions are R4's lane and R8's unit;
 their ECO stages ran again under the new rule and wrote the same
 databases. The detailed row is sign-off's way of reading route.odb, one
-corner at a time on the ECO stage's extraction (SS for setup, FF for hold).
+corner at a time on the ECO stage's extraction (SS for setup, FF for hold);
+the ECO row is the stage's own reading after its first round (both corners).
 The record ``seventh_pass.rst`` gives the causes behind these figures.
 
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
@@ -342,6 +343,7 @@ R9     top          placement   +13.0       0           \-          0.10      \-
 R9     top          clock tree  +1.0        0           +1.0        \-        \-     \-          56,687
 R9     top          global      -42.9       -436.2      -29.3       0         \-     \-          58,363
 R9     top          detailed    -15.5       \-          -29.1       \-        0      \-          58,363
+R9     top          ECO round   -8.3        \-          -4.8        \-        0      \-          58,738
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 
 =====  ===========  =======  ===========================================================

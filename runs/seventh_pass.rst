@@ -174,6 +174,33 @@ the registers that it feeds, by the depth of its own tree, while the
 port's 40% budget counts from their mean. The worst hold paths run from
 ``u_broadcast/read_zero_q`` into scan inputs of ``select_data_q``.
 
+2.4 R9's first ECO round
+------------------------
+
+The first round of R9's ECO stage added 375 cells and resized 27, so it
+padded the new cells and routed all 40,426 signal nets again from the
+guides. The route was clean, and the round was kept (79 minutes in all):
+
+==============================  ===========  ===========
+Figure (flow, both corners)     route.odb    after round 1
+==============================  ===========  ===========
+Setup at SS (ps)                -13.4        -8.3
+Hold at SS (ps)                 -3.7         +5.4
+Hold at FF (ps)                 -29.1        -4.8
+Slew misses                     111          64
+Clock-pin slew at SS (ps)       112.5        64.3
+Cells added, resized            \-           375, 27 (0.69% of 58,363)
+Router violations               0            0
+==============================  ===========  ===========
+
+The setup miss left is the clock-gate enable of section 2.3. The hold miss
+is ``u_hbuf0/u_ram/wd_in[30]``, the SRAM write data with its 50 ps hold
+time. The slew misses are on the broadcast's select tree
+(``u_broadcast/_6177_/B`` at 387.2 ps, limit 320 ps). The second round
+started from this database; on its own estimate, pin swaps took the enable
+to +7.7 ps and 15 hold buffers took hold to +8.0 ps, and with 31 changed
+cells it routes incrementally.
+
 3. Reconstruction unit at 0.893 ns (S7)
 =======================================
 

@@ -29,8 +29,11 @@ tree's centre: the top's registers sit about 150 ps earlier (541.5 ps at
 SS), the symbol inputs read +12.4 ps of setup and +11.5 ps of hold at FF on
 the clean detailed route, before any repair, and the worst misses there are
 -15.5 ps of setup (`wgt_valid` into the weight dealer's input clock gate)
-and -29.1 ps of hold at FF. R9's ECO stage, which now routes a large round
-in full, was still running at this commit (`runs/seventh_pass.rst`).
+and -29.1 ps of hold at FF. R9's first ECO round, which now routes a large
+round in full, routed clean and left -8.3 ps of setup, -4.8 ps of hold at
+FF and 64 slew misses (flow figures); its second round, finish, GDS and
+sign-off were still running or not started at this commit
+(`runs/seventh_pass.rst`).
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -126,8 +129,10 @@ From runs R7 to R9 and sign-offs S5 to S7 (`runs/sixth_pass.rst`,
 `runs/seventh_pass.rst`):
 
 - The top has no whole sign-off run at `LANE_CIN` 6. Run R9 (commit
-  55b9d86) reached a clean detailed route; its ECO stage, finish, GDS and
-  sign-off had not ended at this commit. On its route the worst setup miss
+  55b9d86) reached a clean detailed route and a clean, kept first ECO
+  round (setup -8.3 ps, hold -4.8 ps at FF, 64 slew misses on the
+  broadcast's select tree); its second round, finish, GDS and sign-off had
+  not ended at this commit. On its route the worst setup miss
   is `wgt_valid` into `u_weight_dealer/u_in_gate/u_icg/ENA` (-15.5 ps at
   SS), since the gate is clocked ahead of its registers by its own tree
   and the enable's wire arrives at 161.5 ps of slew; hold misses by up to
