@@ -198,8 +198,15 @@ is ``u_hbuf0/u_ram/wd_in[30]``, the SRAM write data with its 50 ps hold
 time. The slew misses are on the broadcast's select tree
 (``u_broadcast/_6177_/B`` at 387.2 ps, limit 320 ps). The second round
 started from this database; on its own estimate, pin swaps took the enable
-to +7.7 ps and 15 hold buffers took hold to +8.0 ps, and with 31 changed
-cells it routes incrementally.
+to +7.7 ps and 15 hold buffers took hold to +8.0 ps. With 31 changed cells
+it routed the 64 changed nets incrementally, clean after four iterations,
+and read hold at FF +5.7 ps, but setup -11.1 ps: the enable path grew by
+2.8 ps, more than the 2 ps that the keep rule allows, so the round was
+dropped and the first round's database went on to finish and GDS. R9's
+final database therefore carries -8.3 ps of setup, -4.8 ps of hold at FF
+and 64 slew misses (flow figures). The picture ``runs/ldec_top_route.png``
+is R9's final database, drawn by the finish stage and reduced with
+``convert PICTURE -resize 800x -colors 32``.
 
 3. Reconstruction unit at 0.893 ns (S7)
 =======================================

@@ -9,7 +9,7 @@ talks to the entropy decoder and reconstructs each latent, and the top
 (`ldec_top`) holds the 12 buffer SRAMs, the sequencer and the register port.
 The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
-![ldec_top after detailed routing, before ECO (run R8)](runs/ldec_top_route.png)
+![ldec_top after routing and ECO (run R9)](runs/ldec_top_route.png)
 
 **Status: partitions signed off, top not signed off.** The design is built
 at `LANE_CIN = 6` (24 MACs a lane). Sign-off run S5 gives **SIGNOFF PASS**
@@ -31,9 +31,10 @@ the clean detailed route, before any repair, and the worst misses there are
 -15.5 ps of setup (`wgt_valid` into the weight dealer's input clock gate)
 and -29.1 ps of hold at FF. R9's first ECO round, which now routes a large
 round in full, routed clean and left -8.3 ps of setup, -4.8 ps of hold at
-FF and 64 slew misses (flow figures); its second round, finish, GDS and
-sign-off were still running or not started at this commit
-(`runs/seventh_pass.rst`).
+FF and 64 slew misses (flow figures). Its second round mended the hold
+but let the enable's setup grow by 2.8 ps and was dropped, so R9 finished
+and streamed its GDS on the first round's database. Sign-off of R9 had
+not run at this commit (`runs/seventh_pass.rst`).
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -131,8 +132,9 @@ From runs R7 to R9 and sign-offs S5 to S7 (`runs/sixth_pass.rst`,
 - The top has no whole sign-off run at `LANE_CIN` 6. Run R9 (commit
   55b9d86) reached a clean detailed route and a clean, kept first ECO
   round (setup -8.3 ps, hold -4.8 ps at FF, 64 slew misses on the
-  broadcast's select tree); its second round, finish, GDS and sign-off had
-  not ended at this commit. On its route the worst setup miss
+  broadcast's select tree); its second round was dropped for 2.8 ps of
+  setup growth, and R9 went to GDS on the first. Its sign-off had not run
+  at this commit. On its route the worst setup miss
   is `wgt_valid` into `u_weight_dealer/u_in_gate/u_icg/ENA` (-15.5 ps at
   SS), since the gate is clocked ahead of its registers by its own tree
   and the enable's wire arrives at 161.5 ps of slew; hold misses by up to
