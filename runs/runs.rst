@@ -333,7 +333,8 @@ routing rule for large rounds. The partitions are R4's lane and R8's unit;
 their ECO stages ran again under the new rule and wrote the same
 databases. The detailed row is sign-off's way of reading route.odb, one
 corner at a time on the ECO stage's extraction (SS for setup, FF for hold);
-the ECO row is the stage's own reading after its first round (both corners).
+the ECO row is the stage's own reading after its first round (both corners),
+whose database went to finish, since the second round was dropped.
 The record ``seventh_pass.rst`` gives the causes behind these figures.
 
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
@@ -344,6 +345,7 @@ R9     top          clock tree  +1.0        0           +1.0        \-        \-
 R9     top          global      -42.9       -436.2      -29.3       0         \-     \-          58,363
 R9     top          detailed    -15.5       \-          -29.1       \-        0      \-          58,363
 R9     top          ECO round   -8.3        \-          -4.8        \-        0      \-          58,738
+R9     top          final       -8.3        -8.3        -4.8        \-        0      \-          58,738
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 
 =====  ===========  =======  ===========================================================
