@@ -352,7 +352,11 @@ R9     top          final       -8.3        -8.3        -4.8        \-        0 
 Run    Level        Verdict  Open items (``signoff/pending``)
 =====  ===========  =======  ===========================================================
 S7     recon (B0)   OPEN     ``ldec_recon_b0:frozen`` (tool row); signoff 1.6d stops the
-                             check as 1.2 did; 27 checks pass
+                             check as before; 27 checks pass
+S8     top (R9)     FAIL     ``--only timing`` on R9's final database: setup -8.3 ps (1
+                             endpoint, a clock-gate enable), hold -4.75 ps at FF (3 SRAM
+                             write-data inputs), slew 64 pins at up to 387.2 ps; clocks
+                             pass, and their pending row had to go
 =====  ===========  =======  ===========================================================
 
 2. Function runs

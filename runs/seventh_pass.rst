@@ -208,6 +208,36 @@ and 64 slew misses (flow figures). The picture ``runs/ldec_top_route.png``
 is R9's final database, drawn by the finish stage and reduced with
 ``convert PICTURE -resize 800x -colors 32``.
 
+2.5 Sign-off S8 of R9 (timing only)
+-----------------------------------
+
+``signoff run signoff/ldec_top.toml --only timing`` on R9's final database
+(31 minutes at ``-j 8``). DRC, LVS, routing, drop, power, gate-level runs
+and the function checks were not run on R9.
+
+=================================  ==========================================
+Figure                             S8 (R9)
+=================================  ==========================================
+Setup, func, SS                    -8.3 ps, ``wgt_valid`` into
+                                   ``u_weight_dealer/u_in_gate/u_icg/ENA``;
+                                   1 endpoint misses
+Hold, func and shift, FF           -4.75 ps, ``u_hyp_loader/wr_data[30]``
+                                   into ``u_hbuf0/u_ram/wd_in[30]``;
+                                   3 endpoints miss
+Slew                               64 pins over 320 ps at SS, 14 at TT, 13
+                                   at FF; worst 387.2 ps at
+                                   ``u_broadcast/_6177_/B``
+Clocks                             passes: register clock-pin slew 43.8 ps
+                                   at TT, port skew 29.5 ps at SS against a
+                                   mean of 541.1 ps; its pending row was
+                                   removed
+=================================  ==========================================
+
+The entropy symbol inputs are not among the misses. Against S6b (R8 before
+its ECO stage: hold -26.3 ps on 319 endpoints, 116 slew pins, clock-pin
+slew 112.4 ps) the hold and clock misses are mostly gone, while setup moved
+from +4.4 ps to -8.3 ps on the one clock-gate enable.
+
 3. Reconstruction unit at 0.893 ns (S7)
 =======================================
 

@@ -33,8 +33,11 @@ and -29.1 ps of hold at FF. R9's first ECO round, which now routes a large
 round in full, routed clean and left -8.3 ps of setup, -4.8 ps of hold at
 FF and 64 slew misses (flow figures). Its second round mended the hold
 but let the enable's setup grow by 2.8 ps and was dropped, so R9 finished
-and streamed its GDS on the first round's database. Sign-off of R9 had
-not run at this commit (`runs/seventh_pass.rst`).
+and streamed its GDS on the first round's database. Timed by sign-off
+(S8, timing only), R9 misses setup by 8.3 ps on that one enable, hold by
+4.75 ps at FF on 3 SRAM write-data inputs and slew on 64 pins of the
+broadcast's select tree (up to 387.2 ps); its clocks pass, and the entropy
+inputs meet both checks (`runs/seventh_pass.rst`).
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -62,8 +65,8 @@ reconstruction unit before commit 2d1bf91).
 | Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S5 (R4 database) |
 | Reconstruction unit setup and hold | met | +25.6 ps, +5.7 ps; SIGNOFF PASS | S5 (R8) |
 | Partitions at 0.893 ns (B0) | met | lane SIGNOFF PASS; recon setup +14.1 ps, hold +5.7 ps, OPEN on a `tool:` row | B1, B2 |
-| Top setup and hold | met | setup -12.3 ps (SS, `ent_idx_ready`), hold -15.75 ps (FF, 46 SRAM write-data inputs) after R7's ECO round; setup +4.4 ps, hold -26.3 ps on R8 before any round; R9 (`clk` north) before its ECO stage: setup -15.5 ps, hold -29.1 ps, `ent_sym_data` +12.4 and +11.5 ps (one-corner reads of route.odb, not sign-off) | S6a (R7e), S6b (R8), R9 |
-| Top slew | at most 320 ps | 43 pins over, worst 353.8 ps (weight dealer and broadcast nets) | S6a (R7e) |
+| Top setup and hold | met | setup -12.3 ps (SS, `ent_idx_ready`), hold -15.75 ps (FF, 46 SRAM write-data inputs) after R7's ECO round; setup +4.4 ps, hold -26.3 ps on R8 before any round; R9 (`clk` north) after its ECO stage: setup -8.3 ps (one clock-gate enable), hold -4.75 ps (FF, 3 SRAM write-data inputs), `ent_sym_data` met | S6a (R7e), S6b (R8), S8 (R9) |
+| Top slew | at most 320 ps | 64 pins over at SS, worst 387.2 ps (broadcast select tree) | S8 (R9) |
 | Flat timing, func (`LANE_CIN` 8) | met | setup -91.8 ps (slow), hold -35.3 ps (slow), -24.3 ps (fast) | F2, `runs/flat_timing_926.rpt` |
 | SLVT share (lane, recon) | at most 28% (plan 24%) | 12.7%, 22.9% | R4, R8, `make metrics-final` |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R4, S5 |
@@ -73,8 +76,8 @@ reconstruction unit before commit 2d1bf91).
 | Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | V4, S5 |
 | Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S5 (partitions), M7 (top) |
 | Scan chains shift | every chain | lane 6,411 flops, recon 5,052 | R4, R8, `make scan-check` |
-| Clock latency and spread, slow | measured | lane 320.7 ps mean, 88.7 ps spread; recon 288.1, 48.4; top registers 694.4, 96.0 (R7e), 541.5 mean on R9's route (one-corner read) | R4, R8, R7e, R9, `runs/clock_metrics_*.rpt` |
-| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 24.4 ps, top 47.0 ps | S5, S6a |
+| Clock latency and spread, slow | measured | lane 320.7 ps mean, 88.7 ps spread; recon 288.1, 48.4; top registers 694.4, 96.0 (R7e), 541.1 mean on R9 (sign-off's port-skew mean) | R4, R8, R7e, R9, `runs/clock_metrics_*.rpt` |
+| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 24.4 ps, top 43.8 ps | S5, S8 (R9) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.25%; pass | S5 |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S5 |
 | Static IR drop (top) | 2% | 0.68% with the committed bumps; DRC and LVS not run at `LANE_CIN` 6 | S6a (R7e) |
@@ -133,8 +136,9 @@ From runs R7 to R9 and sign-offs S5 to S7 (`runs/sixth_pass.rst`,
   55b9d86) reached a clean detailed route and a clean, kept first ECO
   round (setup -8.3 ps, hold -4.8 ps at FF, 64 slew misses on the
   broadcast's select tree); its second round was dropped for 2.8 ps of
-  setup growth, and R9 went to GDS on the first. Its sign-off had not run
-  at this commit. On its route the worst setup miss
+  setup growth, and R9 went to GDS on the first. Sign-off S8 (timing only)
+  reads setup -8.3 ps, hold -4.75 ps at FF and 64 slew pins; DRC, LVS,
+  drop, power and the function checks have not run on R9. On its route the worst setup miss
   is `wgt_valid` into `u_weight_dealer/u_in_gate/u_icg/ENA` (-15.5 ps at
   SS), since the gate is clocked ahead of its registers by its own tree
   and the enable's wire arrives at 161.5 ps of slew; hold misses by up to
