@@ -357,6 +357,8 @@ S8     top (R9)     FAIL     ``--only timing`` on R9's final database: setup -8.
                              endpoint, a clock-gate enable), hold -4.75 ps at FF (3 SRAM
                              write-data inputs), slew 64 pins at up to 387.2 ps; clocks
                              pass, and their pending row had to go
+S8b    top (R9)     \-        placement, macros, grid, power, IR (0.76% VDD, 0.78% VSS)
+                             and LVS pass; routing not ended at this commit; DRC not run
 =====  ===========  =======  ===========================================================
 
 2. Function runs

@@ -238,6 +238,14 @@ its ECO stage: hold -26.3 ps on 319 endpoints, 116 slew pins, clock-pin
 slew 112.4 ps) the hold and clock misses are mostly gone, while setup moved
 from +4.4 ps to -8.3 ps on the one clock-gate enable.
 
+A second run on the same database (S8b, ``--only
+placement,macros,grid,routing,antenna,power,ir,lvs``, ``-j 12``) passed
+placement, power, LVS (traced to the cells' and partitions' pins, as the
+kit has no LVS deck), grid, static drop (0.76% on VDD, 0.78% on VSS,
+limit 2%) and macros after 59 minutes; antenna is not applicable. Its
+routing check had not ended when this record was written, and DRC was not
+run.
+
 3. Reconstruction unit at 0.893 ns (S7)
 =======================================
 

@@ -80,7 +80,7 @@ reconstruction unit before commit 2d1bf91).
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 24.4 ps, top 43.8 ps | S5, S8 (R9) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.25%; pass | S5 |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S5 |
-| Static IR drop (top) | 2% | 0.68% with the committed bumps; DRC and LVS not run at `LANE_CIN` 6 | S6a (R7e) |
+| Static IR drop (top) | 2% | 0.78% with the committed bumps; LVS passes; DRC not run at `LANE_CIN` 6 | S8b (R9) |
 
 ## Tools
 
@@ -137,8 +137,10 @@ From runs R7 to R9 and sign-offs S5 to S7 (`runs/sixth_pass.rst`,
   round (setup -8.3 ps, hold -4.8 ps at FF, 64 slew misses on the
   broadcast's select tree); its second round was dropped for 2.8 ps of
   setup growth, and R9 went to GDS on the first. Sign-off S8 (timing only)
-  reads setup -8.3 ps, hold -4.75 ps at FF and 64 slew pins; DRC, LVS,
-  drop, power and the function checks have not run on R9. On its route the worst setup miss
+  reads setup -8.3 ps, hold -4.75 ps at FF and 64 slew pins. S8b passed
+  placement, macros, grid, power, static drop (0.78%) and LVS on R9; its
+  routing check had not ended, and DRC and the function checks have not
+  run on R9. On its route the worst setup miss
   is `wgt_valid` into `u_weight_dealer/u_in_gate/u_icg/ENA` (-15.5 ps at
   SS), since the gate is clocked ahead of its registers by its own tree
   and the enable's wire arrives at 161.5 ps of slew; hold misses by up to
