@@ -139,6 +139,21 @@ nets move the coupling of paths that the round did not touch (run R7,
 database, so that it sees the routed wires of the first round's buffers. A
 round with nothing left to repair writes its input through.
 
+``repair_design`` judges each net by its placement estimate, which at the
+top reads a third of the extracted slew on long M2 and M3 wires (130 ps
+against 387 ps at the far loads of a broadcast select net of run R9). After
+it, each round reads the slew report again on the extracted wires and acts
+on every signal net that still misses. A net with one load gets a
+``BUFx6f`` halfway along, and a net with several loads is split at the
+widest gap between them, with a ``BUFx6f`` for the far group placed halfway
+between the driver and that group's centre. Nets driven by a port or a
+partition are left to the level that drives them. A clock gate is clocked
+ahead of its registers, so its enable has less time than any other input of
+its cone. A gate whose enable misses the setup margin over more than 40 um
+of wire gets a ``BUFx6f`` halfway along that wire, since the slew of a long
+enable wire raises the gate's own setup time (92 ps at 156 ps of slew on
+run R9).
+
 Every port but the clocks gets a ``BUFx2`` at placement (``buffer_ports``),
 so that the level above sees one known driver or load at each pin.
 

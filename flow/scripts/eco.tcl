@@ -56,6 +56,9 @@ set hold_margin_ps   8
 # Share of the instances that a round may add, resize or move
 set touch_budget_pct 3.0
 
+# Wires longer than this get a repeater halfway when they miss (um)
+set repeat_reach     40.0
+
 # A miss must shrink by more than this to count as better (ps)
 set slack_tolerance  0.5
 
@@ -145,6 +148,190 @@ proc net_signature {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Slow signal nets and gate enables
+# ----------------------------------------------------------------------------
+
+# A name from a report, with or without escaped brackets, or NULL for a port
+proc find_iterm {name} {
+    set block [ord::get_db_block]
+    foreach form [list $name [string map {[ \\[ ] \\]} $name] [string map {\\ {}} $name]] {
+        set iterm [$block findITerm $form]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    if {[$block findBTerm $name] ne "NULL"} {
+        return NULL
+    }
+    error "eco: pin $name is not in the database"
+}
+
+proc place_buffer {name master feed x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# repair_design judges a net by its placement estimate. On the top's run R9
+# that read 130 ps at the far loads of the broadcast's select nets, whose
+# extracted wires read 387 ps, so the nets were counted as repaired and left
+# as they were. A signal net that is still over the limit on its extracted
+# wires gets a buffer for the loads beyond the widest gap between them,
+# placed halfway between the driver and their centre.
+proc split_slow_nets {prefix} {
+    global build repeat_reach
+    set report $build/eco_slew_${prefix}.txt
+    report_check_types -max_slew -violators > $report
+    set stream [open $report]
+    set nets {}
+    while {[gets $stream line] >= 0} {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line match pin]} {
+            error "eco: unparsed line in $report: $line"
+        }
+        set iterm [find_iterm $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    close $stream
+
+    set splits 0
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]] > 0
+            || [[[$driver getInst] getMaster] getType] eq "BLOCK"} {
+            puts "eco: net $name is driven by a port or a block, or drives a port, left as it is"
+            continue
+        }
+
+        # A single load gets a repeater halfway along its wire
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        if {[llength $loads] == 1} {
+            lassign [lindex $loads 0] iterm load_x load_y
+            set length [ord::dbu_to_microns [expr {int(abs($load_x - $driver_x) + abs($load_y - $driver_y))}]]
+            if {$length <= $repeat_reach} {
+                puts [format "eco: net %s has one load %.1f um away, left as it is" $name $length]
+                continue
+            }
+            $iterm disconnect
+            set branch [place_buffer ${prefix}_slew_$splits BUFx6f_ASAP7_75t_L $net \
+                            [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+            $iterm connect $branch
+            foreach each [list $name [$branch getName]] {
+                est::estimate_parasitic_net [get_nets $each]
+            }
+            puts [format "eco: net %s repeated halfway along %.1f um by %s" $name $length ${prefix}_slew_$splits]
+            incr splits
+            continue
+        }
+
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set gap -1
+        set cut 1
+        for {set i 1} {$i < [llength $loads]} {incr i} {
+            set step [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+            if {$step > $gap} {
+                set gap $step
+                set cut $i
+            }
+        }
+        set low  [lrange $loads 0 [expr {$cut - 1}]]
+        set high [lrange $loads $cut end]
+        set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+        set split_at [expr {([lindex $low end $axis] + [lindex $high 0 $axis]) / 2.0}]
+        set far [expr {$driver_at <= $split_at ? $high : $low}]
+
+        set sum_x 0
+        set sum_y 0
+        foreach load $far {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+        }
+        set count [llength $far]
+        set branch [place_buffer ${prefix}_slew_$splits BUFx6f_ASAP7_75t_L $net \
+                        [expr {($driver_x + $sum_x / $count) / 2}] [expr {($driver_y + $sum_y / $count) / 2}]]
+        foreach load $far {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        foreach each [list $name [$branch getName]] {
+            est::estimate_parasitic_net [get_nets $each]
+        }
+        puts "eco: $count of [llength $loads] loads of $name moved to ${prefix}_slew_$splits"
+        incr splits
+    }
+    return $splits
+}
+
+# A clock gate is clocked ahead of its registers, so its enable has the
+# least time of any input of its cone. On the top's run R9 the enable of
+# u_weight_dealer/u_in_gate came over 105 um of M2 and M3 with 156 ps of
+# slew, which raised the gate's own setup time to 92 ps. An enable that misses
+# the setup margin over a longer wire than repeat_reach gets a repeater halfway.
+proc repeat_gate_enables {prefix margin} {
+    global repeat_reach
+    set block [ord::get_db_block]
+    set repeats 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set enable [$inst findITerm ENA]
+        set net [$enable getNet]
+        if {$net eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/ENA]
+        if {[llength $pin] != 1} {
+            error "eco: no timing pin for [$inst getName]/ENA"
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack >= $margin} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] != 2} continue
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        lassign [$enable getAvgXY] ok gate_x gate_y
+        set length [ord::dbu_to_microns [expr {int(abs($gate_x - $driver_x) + abs($gate_y - $driver_y))}]]
+        if {$length <= $repeat_reach} continue
+
+        $enable disconnect
+        set repeated [place_buffer ${prefix}_enable_$repeats BUFx6f_ASAP7_75t_L $net \
+                          [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]]
+        $enable connect $repeated
+        foreach each [list [$net getName] [$repeated getName]] {
+            est::estimate_parasitic_net [get_nets $each]
+        }
+        puts [format "eco: enable of %s (%.1f ps over %.1f um) repeated by %s" \
+                  [$inst getName] $slack $length ${prefix}_enable_$repeats]
+        incr repeats
+    }
+    return $repeats
+}
+
+# ----------------------------------------------------------------------------
 # Routed database and its parasitics
 # ----------------------------------------------------------------------------
 
@@ -152,6 +339,9 @@ proc net_signature {net} {
 # database (ECO_INPUT) with that round's router report (ECO_INPUT_DRC)
 set eco_input     [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/route.odb"}]
 set eco_input_drc [expr {[info exists ::env(ECO_INPUT_DRC)] ? $::env(ECO_INPUT_DRC) : "$build/droute_drc.rpt"}]
+
+# New cells of the second round are named apart from the first round's
+set round_prefix  [expr {[info exists ::env(ECO_INPUT)] ? "eco2" : "eco"}]
 
 file delete $build/eco.odb $build/eco_report.txt
 set before_spef $build/eco_before.spef
@@ -247,7 +437,11 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 # The leaves are split after the electrical repair, which sets up the
 # estimator that the new and shortened nets need.
 source [file join [file dirname $eco_script] clock_leaves.tcl]
-set leaf_splits [split_slow_leaves $clock_slew_target eco]
+set leaf_splits [split_slow_leaves $clock_slew_target $round_prefix]
+sta::delays_invalid
+
+set net_splits [split_slow_nets $round_prefix]
+set enable_repeats [repeat_gate_enables $round_prefix $setup_margin_ps]
 global_connect
 sta::delays_invalid
 
@@ -360,6 +554,8 @@ set touched [expr {[llength $added] + [llength $resized] + [llength $moved] + [l
 set share [expr {100.0 * $touched / $instances_before}]
 set counts [dict create \
     clock_leaves_split $leaf_splits \
+    nets_split         $net_splits \
+    enables_repeated   $enable_repeats \
     cells_added        [llength $added] \
     cells_resized      [llength $resized] \
     cells_moved        [llength $moved] \
