@@ -361,6 +361,29 @@ S8b    top (R9)     \-        placement, macros, grid, power, IR (0.76% VDD, 0.7
                              and LVS pass; routing not ended at this commit; DRC not run
 =====  ===========  =======  ===========================================================
 
+1.11 R9's remaining checks and run R10
+--------------------------------------
+
+These runs completed R9's checks and timed the routed hierarchy flat at
+``LANE_CIN`` 6. The record ``eighth_pass.rst`` gives their causes and the
+ECO stage's change of commit f168f46.
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Result
+=====  ===========  =======  ===========================================================
+S9a    top (R9)     PASS     ``--only routing``: every net routed, no open or short, 27
+                             minutes at ``-j 4``
+S9b    top (R9)     PASS     ``--only gatesim``: every gate-level run passes; the row
+                             ``ldec_top:gatesim`` had to go
+S9c    recon (B0)   OPEN     ``--only frozen`` with signoff 1.6d: stops as in S7
+SC3    top (R9)     PASS     ``make scan-check-ldec_top``: 7 chains, 36,780 flops
+F3     flat (R9)    FAIL     0.926 ns: setup -25.0 ps (func, slow; the clock-gate
+                             enable), into the unit -24.4 ps (``ent_sym_data[48]``),
+                             hold -4.8 ps (fast), every other edge met
+F3b    flat (R9)    FAIL     0.893 ns: setup -44.8 ps, into the unit -35.9 ps, hold
+                             -4.8 ps; the starting point of the B0 rounds
+=====  ===========  =======  ===========================================================
+
 2. Function runs
 ================
 

@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. eighth_pass.rst : R9's remaining checks, flat timing and run R10
+.. ===========================================================================
+
+==============================================
+R9's remaining checks, flat timing and run R10
+==============================================
+
+This record covers the checks that run R9's final top had not had (routing,
+gate-level runs, scan shift), the first flat timing of the hierarchy at
+``LANE_CIN`` 6, the cause of R9's last timing and slew misses, the change to
+the ECO stage that addresses them, and run R10, which repeats R9's ECO
+stage with that change. The top used 8 threads; the partitions are R4's
+lane and R8's unit, unchanged.
+
+1. Routing, gate-level runs and scan shift on R9
+================================================
+
+Sign-off's routing check on R9's final database (S9a,
+``--only routing -j 4``) passed in 27 minutes: every net is routed, with no
+open or short, and the technology LEF's rules hold. The gate-level runs
+(S9b, ``--only gatesim -j 3``, 8 minutes) passed every run on the top's
+final netlist; the only failing item was the pending row
+``ldec_top:gatesim``, which no longer names a failure and was removed. The
+failure of S2 (1 run of 48) had been traced to the bench's reset guard.
+
+``make scan-check-ldec_top`` on R9's final database, with the routed lane
+and unit, shifted every chain (SC3):
+
+.. code-block:: text
+
+   SCAN chain 0 length 5996: 2463 bits compared, 0 mismatches
+   SCAN chain 1 length 88: 8371 bits compared, 0 mismatches
+   SCAN chain 2 length 5052: 3407 bits compared, 0 mismatches
+   SCAN chain 3 length 6411: 2048 bits compared, 0 mismatches
+   SCAN PASS 7 chains, 8459 cycles
+   scan_shift_check: PASS (ldec_top, 7 chains, 36780 flops)
+
+2. Flat timing of R9
+====================
+
+``make flat-timing`` (F3, 0.926 ns) and ``make flat-timing CLK_PERIOD=893``
+(F3b) read the final netlists and SPEF of R9's top, R4's lane (four times)
+and R8's unit, in ``func`` and ``shift`` at the slow and fast corners.
+
+=======================  ==================  ==================
+Figure (flat, ps)        F3, 0.926 ns        F3b, 0.893 ns
+=======================  ==================  ==================
+Setup, func, slow        -25.0 (TNS -1094.7)  -44.8 (TNS -3966.1)
+Hold, func, fast         -4.8                -4.8
+Into the lane, setup     +74.9               +41.9
+Out of the lane, setup   +62.5               +29.5
+Into the unit, setup     -24.4               -35.9
+Out of the unit, setup   +89.1               +77.6
+Edge hold, worst (fast)  +14.9 (into unit)   +14.9 (into unit)
+Shift, setup and hold    met                 met
+=======================  ==================  ==================
+
+The worst path inside the top is the clock-gate enable of R9's sign-off
+miss (section 3). The one edge that misses is the entropy symbol input,
+``ent_sym_data[48]`` into ``u_recon/u_east/symbol_data[48]``. Its path
+carries the top's port hold buffer and five hold buffers of the unit's own
+flow, about 175 ps at SS, and ``make clock-metrics-flat`` shows the
+clocks that frame it:
+
+==============  ===================  ==========================
+Group (slow)    Mean latency (ps)    Against the top's mean (ps)
+==============  ===================  ==========================
+ldec_top        580.7                0
+u_lane0         616.3                +35.6
+u_lane1 to 3    599.8 to 602.3       +19.1 to +21.6
+u_recon         566.5                -14.2
+==============  ===================  ==========================
+
+In the flat design the port budgets count from the mean over every register
+(595.7 ps), 14.0 ps later than the top's own mean, because the lanes' 25,644
+registers sit late. The symbol input is therefore launched 14 ps later
+than in the top's sign-off, and captured 14 ps early by the unit. The
+global route report of R9 gives the same offsets on routed wires (lanes
++16.8 to +32.6 ps, unit +9.9 ps), while the clock stage had balanced each
+partition to within half a delay stage on estimated wires. The lanes'
+offsets break the goal of 15 ps, and the symbol input misses by 24.4 ps.
+The fix, for the next run from the clock stage, is to balance the partition
+pins on routed wires or against the offsets that routing adds, with finer
+delay stages than the present ``BUFx2`` of about 45 ps. It was not made in
+this pass, because the top would have to be rebuilt from its clock tree.
+
+3. Misses of R9 and the ECO stage
+=================================
+
+The three classes that sign-off S8 found on R9 share one cause. The ECO
+stage's ``repair_design`` judges a net by its placement estimate, which on
+long M2 and M3 wires reads about a third of the extracted slew:
+
+===================================  ===========  ===============
+Pin (R9 final, SS)                   Extracted    Placement estimate
+===================================  ===========  ===============
+``u_broadcast/_6177_/B``             387 ps       130 ps
+``u_broadcast/_6387_/B``             364 ps       140 ps
+``u_weight_dealer/_1389_/Y``         365 ps       238 ps
+``u_weight_dealer/u_in_gate/u_icg/ENA``  156 ps   86 ps
+===================================  ===========  ===============
+
+The net of the first pin has 24 loads over 55 um, driven by a ``BUFx6f``
+at one end, with 7.1 kOhm of extracted resistance. Scaling the estimate's
+resistance by 2 or 2.5 did not bring the estimate to the extraction and
+raised the count of estimated misses to 291 and 703, so the stage now acts
+on the extraction itself: after ``repair_design`` it reads the slew report
+again, repeats single-load nets halfway and splits multi-load nets at the
+widest gap between their loads. The gate enable gets a repeater halfway
+along its wire when it misses setup over more than 40 um
+(``doc/implementation.rst``, section 4).
+
+On R9's first-round database, with the flow's estimate for the new nets,
+the new steps split or repeated 47 nets and repeated the one enable; the
+slew misses fell from 64 to 1 and the enable's setup rose from -8.3 to
++0.9 ps before timing repair. Hold repair then added 8 buffers on the SRAM
+write-data inputs (+8.0 ps at FF), but the worst setup read -9.2 ps again
+afterwards, on the same enable through a falling edge after a pin swap of
+setup repair. These are estimates; the stage's rounds are judged on the
+extraction after routing.
+
+The lane's ECO stage ran again under the change and wrote the same
+database (its slew report after ``repair_design`` is empty), and so did
+the unit's, which has nothing to repair, so neither partition's finish or
+views changed.
