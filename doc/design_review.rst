@@ -61,7 +61,7 @@ DR-11  minor     The hyperprior buffer holds one tile; an early   ``hyp_ready`` 
                  next-tile beat overwrites rows still read.       convolution block has read the hyperprior.       hyperprior source.
 DR-12  minor     A decoder that needs 15 indices of lookahead     Symbol ``k`` may come any time after index       Bench: slowest and fastest entropy returns.      pass (B2)
                  never finishes the last tile.                    ``k``; the decoder never waits for ``k+1``.
-DR-13  minor     The entropy pin-to-flop time is 296 ps at 1.08   Figures restated; partition clock pins           Flat timing over the routed levels at both       open
+DR-13  minor     The entropy pin-to-flop time is 296 ps at 1.08   Figures restated; partition clock pins           Flat timing over the routed levels at both       fail (F3) [3]
                  GHz and 285 ps at 1.12 GHz, before the           advanced by their views' insertion delay.        clock rates.
                  partition's own clock latency.
 DR-14  minor     North ports cannot cross the lanes on M6,        North pins on M7.                                Floorplan check in CI (pin sides and layers).    pass (P4)
@@ -78,6 +78,14 @@ and 1; slice 3 of that case is not run, to keep the bench within its time.
 [2] The second of the two back-to-back tiles is checked for slice 0 rows 0
 to 2 only.
 
+[3] Flat timing of run R9's top with R4's lane and R8's unit (F3) meets
+every partition edge at 0.926 ns but one: the entropy symbol inputs into
+the unit miss setup by 24.4 ps (``ent_sym_data[48]``), with 14.9 ps of hold
+left at the fast corner. The lanes' registers sit 19 to 36 ps after the
+top's mean and move the flat port reference 14 ps later, and the unit's own
+hold buffers on these inputs take about 145 ps at SS. At 0.893 ns (F3b)
+the same edge misses by 35.9 ps (``runs/eighth_pass.rst``).
+
 3. Second review
 ==================
 
@@ -86,7 +94,7 @@ The cases of the second review are listed below.
 =====  ========  ===============================================  ===============================================  ===============================================  ================
 ID     Severity  Failing case                                     Fix                                              Test or run                                      Result
 =====  ========  ===============================================  ===============================================  ===============================================  ================
-SR-1   serious   The bridge's ``cfg_clk`` view of ``rst_n`` is    The view passes two more ordinary ``cfg_clk``    Bench: resets at minimum length in each cycle    pass (B2) [3]
+SR-1   serious   The bridge's ``cfg_clk`` view of ``rst_n`` is    The view passes two more ordinary ``cfg_clk``    Bench: resets at minimum length in each cycle    pass (B2) [4]
                  asserted asynchronously; the acknowledge and     flops before any bridge logic uses it, and       of a transfer between clocks.
                  request flops can disagree, so the request is    ``rst_n``'s minimum length allows for them.
                  dropped with no acknowledge.
@@ -104,7 +112,7 @@ SR-5   serious   The order of hyperprior beats and the half       Beat ``16p + r
                                                                   specification, section 4.2).
 =====  ========  ===============================================  ===============================================  ===============================================  ================
 
-[3] Two bridge faults, dropping the wait for the core's acknowledge after a
+[4] Two bridge faults, dropping the wait for the core's acknowledge after a
 configuration reset and dropping the request withdrawal when the core reset
 is seen, were planted in a unit test and not caught. Both matter only for
 resets shorter than the 40 ns minimum, which no legal test applies.
