@@ -124,3 +124,65 @@ The lane's ECO stage ran again under the change and wrote the same
 database (its slew report after ``repair_design`` is empty), and so did
 the unit's, which has nothing to repair, so neither partition's finish or
 views changed.
+
+4. Run R10
+==========
+
+R10 is R9's routed top (the same floorplan, tree, global and detailed
+route) with the ECO stage of commit f168f46 (``make NUM_CORES=8
+gds-ldec_top``). Its first round added and resized more than 150 cells, so
+it routed every signal net again from the guides; the second round routed
+its 105 changed nets incrementally, clean after four iterations. Both rounds
+were kept.
+
+==============================  ===========  ===========  ===========
+Figure (flow, both corners)     route.odb    round 1      round 2
+==============================  ===========  ===========  ===========
+Setup at SS (ps)                -13.4        -7.5         -8.3
+Hold at SS (ps)                 -3.7         +5.2         +12.4
+Hold at FF (ps)                 -29.1        -3.9         +0.9
+Slew misses                     111          16           2
+Clock-pin slew at SS (ps)       112.5        64.4         64.4
+Nets split or repeated          \-           49           12
+Enables repeated                \-           1            1
+Cells added, resized            \-           425, 23      49, 3
+Router violations               0            0            0
+Run time                        \-           72 minutes   39 minutes
+==============================  ===========  ===========  ===========
+
+The second round's setup grew by 0.8 ps while hold at FF shrank by 4.8 ps,
+within the keep rule. Against R9 the stage ended with hold met at both
+corners in the flow's reading and 2 slew misses instead of 64. The worst
+setup path is still the enable of ``u_weight_dealer/u_in_gate/u_icg``:
+
+.. code-block:: text
+
+   370.4  950.1 ^ input external delay
+   51.4 1030.3 ^ u_weight_dealer/_0874_/Y (AND3x4_ASAP7_75t_SL)
+   53.1 1083.5 ^ u_weight_dealer/u_in_gate/rebuffer14019/Y (BUFx12f_ASAP7_75t_SL)
+   40.6 1124.1 ^ eco_enable_0/Y (BUFx6f_ASAP7_75t_SL)
+   29.3 1153.4 ^ eco2_enable_0/Y (BUFx6f_ASAP7_75t_L)
+    3.7 1157.1 ^ u_weight_dealer/u_in_gate/u_icg/ENA (ICGx1_ASAP7_75t_R)
+   11.5 1243.6 ^ u_weight_dealer/u_in_gate/u_icg/CLK (ICGx1_ASAP7_75t_R)
+  -67.0 1148.8   library setup time
+          -8.3   slack (VIOLATED)
+
+The two repeaters took the gate's setup time from 91.5 to 67.0 ps, but
+their own delay used up most of that gain: the wire and gate setup after
+the ``rebuffer`` went from 143.1 to 140.6 ps. The path crosses about 250
+um, from the port on the north edge at x = 358 um down to the weight
+dealer and east to the gate at x = 510 um, and the gate is clocked at
+317.6 ps (SS, early) against the budget's reference register at 579.7 ps,
+262 ps earlier. A probe on R10's ECO database found the gate's 136
+registers with +223.0 ps of setup on the paths they launch, +115.1 ps on
+the paths they capture and +11.3 ps of hold on the latter. A clock gate
+whose enable comes from a port can therefore take one delay stage ahead of
+it (about 25 ps at SS, 12 ps at FF) without harm once hold repair pads the
+captured inputs. That is the next attempt, in the clock stage of the top.
+
+The two slew misses left in the flow's reading are
+``u_broadcast/_7625_/A1`` (329.3 ps), on a net with one load 26 um from
+its driver, which the stage leaves to ``repair_design`` since its wire is
+short, and ``u_broadcast/_5070_/Y`` (320.05 ps). The routed SLVT share of
+the top is 11.07% (``make metrics-final-ldec_top``). The picture
+``runs/ldec_top_route.png`` is now R10's final database.

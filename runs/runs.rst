@@ -384,6 +384,17 @@ F3b    flat (R9)    FAIL     0.893 ns: setup -44.8 ps, into the unit -35.9 ps, h
                              -4.8 ps; the starting point of the B0 rounds
 =====  ===========  =======  ===========================================================
 
+Run R10 repeated R9's ECO stage, finish and GDS with the flow of commit
+f168f46 on R9's routed database (8 threads); the stages before it are R9's.
+
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+R10    top          ECO round   -7.5        \-          -3.9        \-        0      \-          58,788
+R10    top          ECO round   -8.3        \-          +0.9        \-        0      \-          58,837
+R10    top          final       -8.3        -10.6       +0.9        \-        0      \-          58,837
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
 2. Function runs
 ================
 
