@@ -365,16 +365,16 @@ model and are estimates.
 ======  ==============  ==================  =============  =============  ==============
 Bin     Level           Verdict             Setup (ps)     Hold (ps)      Run
 ======  ==============  ==================  =============  =============  ==============
-A0      ``ldec_lane``   PASS                +9.7 (est.)    +7.9 (est.)    S4
-A0      ``ldec_recon``  PASS                +12.3          +4.7           S4
-A0      ``ldec_top``    not signed off      -104.6 (est.,  -17.1 (est.,   R3
-                                            global route)  global route)
-B0      every level     not signed off      not measured   not measured   \-
+A0      ``ldec_lane``   PASS                +9.7 (est.)    +7.9 (est.)    S5 (R4)
+A0      ``ldec_recon``  PASS                +25.6          +5.7           S5 (R8)
+A0      ``ldec_top``    not signed off      -8.5 (est.)    +0.9 (est.)    S10 (R10)
+B0      ``ldec_lane``   PASS                met (est.)     met (est.)     B1
+B0      ``ldec_recon``  OPEN (``tool:``)    +14.1          +5.7           B2
+B0      ``ldec_top``    not built           not measured   not measured   \-
 ======  ==============  ==================  =============  =============  ==============
 
-A0 is not signed off, because the top has not been routed at ``LANE_CIN`` 6,
-so flat timing across the partition edges is not measured either. The
-hand-off run HO1 read the same partition databases and copied their views,
-and the MANIFEST of each records the sign-off verdict that read it. B0 has
-no routed database yet at any level, so none of its figures is measured.
+A0 is not signed off, because the top misses setup on 2 endpoints and the
+slew limit on 2 pins (S10). Flat timing across the partition edges (F4)
+misses the entropy symbol inputs into the unit by 23.3 ps. The B0 rounds
+have run on the partitions only; the top has no B0 database.
 ``signoff/pending`` lists every open item with its figure.

@@ -186,3 +186,74 @@ its driver, which the stage leaves to ``repair_design`` since its wire is
 short, and ``u_broadcast/_5070_/Y`` (320.05 ps). The routed SLVT share of
 the top is 11.07% (``make metrics-final-ldec_top``). The picture
 ``runs/ldec_top_route.png`` is now R10's final database.
+
+5. Sign-off S10 of R10
+======================
+
+``signoff run signoff/ldec_top.toml -j 12 --record`` on R10's final
+database took 104 minutes and wrote its figures to ``runs/signoff.csv``. It
+is the top's first whole sign-off run at ``LANE_CIN`` 6. Its verdict was
+SIGNOFF FAIL, for one reason that this commit removes: the pending row for
+hold no longer named a failure. With the rows of this commit the same
+results read SIGNOFF OPEN, on the two rows below; that verdict was not run
+again.
+
+=================================  ==========================================
+Check                              S10 (R10)
+=================================  ==========================================
+Setup, SS                          -8.5 ps, 2 of 16,058 endpoints, 10.8 ps
+                                   in all: the ``u_in_gate`` enable of
+                                   section 4, and
+                                   ``u_broadcast/select_data_q[157]`` at
+                                   -2.3 ps from ``read_source_q[0]``
+                                   through five select buffers
+Hold, FF                           +0.9 ps (met)
+Slew                               2 pins at SS: 329.3 ps at
+                                   ``u_broadcast/_7625_/A1``, 320.0 ps at
+                                   ``u_broadcast/_5070_/Y``
+Clocks                             pass: clock-pin slew 43.8 ps at TT, port
+                                   skew 29.2 ps at SS against a mean of
+                                   539.7 ps
+Static drop                        0.76% VDD, 0.78% VSS (limit 2%)
+DRC, LVS, routing, grid, macros    pass (DRC on 412 of 2,059 windows, as
+                                   drawn by the tool; LVS traced to the
+                                   cells' and partitions' pins)
+Function checks                    pass: bench, coverage, mutants (survivors
+                                   95 and 109, the symbol writer's merge
+                                   gate and the sequencer's ``HEAD_PRE``
+                                   match of section 3 of the run table),
+                                   gate-level runs, equivalence, RTL,
+                                   crossings
+Power                              164.4 mW, with the activity of the
+                                   bench's workload
+=================================  ==========================================
+
+The hold margin is thin (0.9 ps at FF), and the flow's own reading agrees
+with sign-off's to 0.2 ps on setup and hold.
+
+6. Own checks on R10
+====================
+
+The project's own scripts were run on R10's final database with R4's lane
+and R8's unit:
+
+=========================================  =================================
+Run                                        Result
+=========================================  =================================
+SC4, ``make scan-check-ldec_top``          PASS, 7 chains, 36,780 flops
+F4, ``make flat-timing``                   setup -23.3 ps (func, slow), all
+                                           of it on ``ent_sym_data`` into
+                                           the unit; hold +0.9 ps (fast);
+                                           every other edge met
+F4b, ``make flat-timing CLK_PERIOD=893``   setup -40.7 ps, into the unit
+                                           -34.9 ps, hold +0.9 ps
+``make clock-metrics-flat``                top mean 579.2 ps at SS; lanes
+                                           +18.8 to +36.8 ps, unit -14.2 ps
+``make metrics-final-ldec_top``            SLVT 11.07%, PASS (cap 28%)
+=========================================  =================================
+
+The clock-gate enable of section 4 does not show as a flat miss: in the
+flat design its port budget counts from the mean over every register, and
+the path reads above the into-unit miss. The into-unit miss and the lanes'
+offsets are those of R9 (section 2), since R10 did not change the clock
+tree.

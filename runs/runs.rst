@@ -382,6 +382,14 @@ F3     flat (R9)    FAIL     0.926 ns: setup -25.0 ps (func, slow; the clock-gat
                              hold -4.8 ps (fast), every other edge met
 F3b    flat (R9)    FAIL     0.893 ns: setup -44.8 ps, into the unit -35.9 ps, hold
                              -4.8 ps; the starting point of the B0 rounds
+S10    top (R10)    FAIL     whole run, ``-j 12 --record``, 104 minutes: setup -8.5 ps
+                             (2 endpoints), 2 slew pins at up to 329.3 ps, hold +0.9
+                             ps; the hold row no longer named a failure, which failed
+                             the run; 27 checks pass, DRC and LVS among them
+SC4    top (R10)    PASS     ``make scan-check-ldec_top``: 7 chains, 36,780 flops
+F4     flat (R10)   FAIL     0.926 ns: setup -23.3 ps, all on ``ent_sym_data`` into the
+                             unit; hold +0.9 ps; every other edge met
+F4b    flat (R10)   FAIL     0.893 ns: setup -40.7 ps, into the unit -34.9 ps
 =====  ===========  =======  ===========================================================
 
 Run R10 repeated R9's ECO stage, finish and GDS with the flow of commit
@@ -496,7 +504,7 @@ Mutant 23 now fails the table run (run M5).
 
 These survive, and no legal input shows them at a port:
 
-* top 108: the ``HEAD_PRE`` case match of ``head_step_d`` is inverted.
+* top 108 (109 in S10's draw): the ``HEAD_PRE`` case match of ``head_step_d`` is inverted.
   ``head_step_q`` leaves 0 only in ``HEAD_RUN``, which ends only on the
   step that returns it to 0, and ``pre_q`` is 3 throughout ``HEAD_RUN``.
   The sequencer with this mutant was proved equivalent to the original

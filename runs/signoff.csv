@@ -67,22 +67,22 @@ ldec_recon_b0,setup_slack_ns,0.014075
 ldec_recon_b0,synth_cells,34151
 ldec_recon_b0,timed_endpoints,20666
 ldec_recon_b0,wire_length_um,235945
-ldec_top,bench_lane_macs,32
+ldec_top,bench_lane_macs,24
 ldec_top,bench_symbol_write_latency,5
-ldec_top,bench_tile_cycles,571749
-ldec_top,bench_workload_end_ns,537721
-ldec_top,bench_workload_start_ns,8280
-ldec_top,cell_area_um2,5427.7
-ldec_top,core_area_um2,218441
-ldec_top,die_area_um2,220843
-ldec_top,excepted_endpoints,367
+ldec_top,bench_tile_cycles,778916
+ldec_top,bench_workload_end_ns,731146
+ldec_top,bench_workload_start_ns,9868
+ldec_top,cell_area_um2,5225.14
+ldec_top,core_area_um2,196605
+ldec_top,die_area_um2,198884
+ldec_top,excepted_endpoints,375
 ldec_top,exceptions,21
-ldec_top,hold_slack_ns,-0.022377
+ldec_top,hold_slack_ns,0.000855
 ldec_top,max_delays_ns,17.778
 ldec_top,period_ns,0.926
-ldec_top,power_mw,177.671
-ldec_top,setup_slack_ns,-0.105627
-ldec_top,synth_cells,27186
-ldec_top,tile_cycles_at_32_macs,571749
-ldec_top,timed_endpoints,32819
-ldec_top,wire_length_um,924074
+ldec_top,power_mw,164.387
+ldec_top,setup_slack_ns,-0.008488
+ldec_top,synth_cells,27321
+ldec_top,tile_cycles_at_32_macs,584187
+ldec_top,timed_endpoints,32843
+ldec_top,wire_length_um,868881
