@@ -476,6 +476,8 @@ C7    1047d58   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 fa
                 ``NUM_CORES=3``                                  the top's ECO run; mutants pass at every level
 C8    55b9d86   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 25 minutes beside
                 ``NUM_CORES=3``                                  R9's ECO stage; mutants pass at every level
+C9    b0bb59d   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 26 minutes; mutants
+                ``NUM_CORES=3``                                  pass at every level
 ====  ========  ===============================================  =================================================
 
 A star marks sources that held the symbol writer's reset register before
