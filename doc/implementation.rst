@@ -152,7 +152,23 @@ ahead of its registers, so its enable has less time than any other input of
 its cone. A gate whose enable misses the setup margin over more than 40 um
 of wire gets a ``BUFx6f`` halfway along that wire, since the slew of a long
 enable wire raises the gate's own setup time (92 ps at 156 ps of slew on
-run R9).
+run R9). A net with one load within 40 um that still misses its slew gets
+the next stronger driver of the same function and threshold voltage.
+
+The first round also corrects the top's clock where the clock stage's
+estimate fell short. The clock stage matches each partition's pin on
+estimated wires, and on run R10 the lanes' registers sat 18 to 37 ps after
+the mean of the top's registers on extracted wires. The round measures each
+partition's offset from the arrival at its pin and the latency in its view,
+and takes delay stages off a branch that is late by more than half a
+stage. The reconstruction unit keeps the clock stage's offset of -12 ps,
+which its entropy inputs need for hold at the top. A clock gate whose
+enable still misses the setup margin gets up to three ``BUFx2`` stages
+ahead of its clock pin, each kept only if it adds to the enable's slack.
+This spends the spare setup of the gate's registers on the enable, and
+hold repair follows. On the final database of run R10 the lanes came to
+within 5 ps of the top's mean with five stages taken off, and one stage
+took the enable of ``u_weight_dealer/u_in_gate`` from -8.3 to +12.1 ps.
 
 Every port but the clocks gets a ``BUFx2`` at placement (``buffer_ports``),
 so that the level above sees one known driver or load at each pin.

@@ -177,12 +177,56 @@ proc place_buffer {name master feed x y} {
     return $net
 }
 
+# Next drive strength of the same function and threshold, outside the
+# flow's dont-use list
+proc drive_of {name} {
+    if {![regexp {^(.+)x(p?[0-9]+(?:p[0-9]+)?)(f?)_(ASAP7_75t_[A-Z]+)$} $name match base drive fast tail]} {
+        return ""
+    }
+    set value [string map {p .} $drive]
+    if {[string match .* $value]} {
+        set value 0$value
+    }
+    return [list "$base $fast $tail" $value]
+}
+
+proc stronger_master {master} {
+    global dont_use
+    lassign [drive_of [$master getName]] family drive
+    if {$family eq ""} {
+        return NULL
+    }
+    set best NULL
+    set best_drive 0
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            set name [$candidate getName]
+            lassign [drive_of $name] other value
+            if {$other ne $family || $value <= $drive} continue
+            set barred 0
+            foreach pattern $dont_use {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {$barred || [llength [$candidate getMTerms]] != [llength [$master getMTerms]]} continue
+            if {$best eq "NULL" || $value < $best_drive} {
+                set best $candidate
+                set best_drive $value
+            }
+        }
+    }
+    return $best
+}
+
 # repair_design judges a net by its placement estimate. On the top's run R9
 # that read 130 ps at the far loads of the broadcast's select nets, whose
 # extracted wires read 387 ps, so the nets were counted as repaired and left
 # as they were. A signal net that is still over the limit on its extracted
 # wires gets a buffer for the loads beyond the widest gap between them,
-# placed halfway between the driver and their centre.
+# placed halfway between the driver and their centre. A single load within
+# repeat_reach gets a stronger driver instead, since on R10 such nets of
+# 26 um missed by up to 9.3 ps behind a NOR2x1 and an INVx2.
 proc split_slow_nets {prefix} {
     global build repeat_reach
     set report $build/eco_slew_${prefix}.txt
@@ -227,7 +271,19 @@ proc split_slow_nets {prefix} {
             lassign [lindex $loads 0] iterm load_x load_y
             set length [ord::dbu_to_microns [expr {int(abs($load_x - $driver_x) + abs($load_y - $driver_y))}]]
             if {$length <= $repeat_reach} {
-                puts [format "eco: net %s has one load %.1f um away, left as it is" $name $length]
+                set inst [$driver getInst]
+                set stronger [stronger_master [$inst getMaster]]
+                if {$stronger eq "NULL"} {
+                    puts [format "eco: net %s has one load %.1f um away and no stronger driver, left as it is" \
+                              $name $length]
+                    continue
+                }
+                set weaker [[$inst getMaster] getName]
+                $inst swapMaster $stronger
+                est::estimate_parasitic_net [get_nets $name]
+                puts [format "eco: driver %s of net %s (one load %.1f um away) sized from %s to %s" \
+                          [$inst getName] $name $length $weaker [$stronger getName]]
+                incr ::drivers_sized
                 continue
             }
             $iterm disconnect
@@ -329,6 +385,161 @@ proc repeat_gate_enables {prefix margin} {
         incr repeats
     }
     return $repeats
+}
+
+# ----------------------------------------------------------------------------
+# Clock offsets
+# ----------------------------------------------------------------------------
+
+proc late_arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc clock_stage {name master feed x y} {
+    set block [ord::get_db_block]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$stage findITerm A] connect $feed
+    [$stage findITerm Y] connect $net
+    $stage setLocation [expr {int($x)}] [expr {int($y)}]
+    $stage setPlacementStatus PLACED
+    return $net
+}
+
+# Delay stages of a partition's branch, the one next to the pin first
+proc partition_stages {pin} {
+    set stages {}
+    set net [$pin getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkdly_* [$driver getName]]} break
+        lappend stages $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $stages
+}
+
+proc partition_offset {inst late_ratio top_mean} {
+    set master [[$inst getMaster] getName]
+    set file [open $::env(BUILD)/$master/${master}_slow.latency]
+    set latency [string trim [read $file]]
+    close $file
+    return [expr {[late_arrival [$inst getName]/clk] + $late_ratio * $latency - $top_mean}]
+}
+
+# The clock stage matched each partition's pin on estimated wires, and on the
+# top's run R10 the lanes' registers ended 19 to 37 ps after the top's mean on
+# extracted ones. A partition that is late by more than half a stage is
+# brought nearer the top's mean by taking delay stages off its branch. A
+# partition's latency file holds the midpoint of its early and late
+# arrivals, so it is scaled by the ratio of late to midpoint arrival on the
+# top's registers. The reconstruction unit keeps the clock stage's offset,
+# which its entropy inputs need for hold.
+set partition_targets {u_recon -12.0}
+
+proc balance_partition_clocks {} {
+    global partition_targets blocks
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set registers [all_registers -clock_pins]
+    set top_mean [mean_of [lmap pin $registers {late_arrival [get_full_name $pin]}]]
+    set late_ratio [expr {$top_mean / [mean_clock_arrival clk slow]}]
+    set changes 0
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] ni $blocks} continue
+        set pin [$inst findITerm clk]
+        set name [$inst getName]
+        set target [expr {[dict exists $partition_targets $name] ? [dict get $partition_targets $name] : 0.0}]
+        set before [partition_offset $inst $late_ratio $top_mean]
+        set offset $before
+        while {1} {
+            set stages [partition_stages $pin]
+            set gap [expr {$offset - $target}]
+            if {$gap > 0 && [llength $stages]} {
+                set stage [lindex $stages 0]
+                set feed [[$stage findITerm A] getNet]
+                set net [$pin getNet]
+                set delay [expr {[late_arrival [$stage getName]/Y] - [late_arrival [$stage getName]/A]}]
+                if {$gap < $delay / 2} break
+                set stage_name [$stage getName]
+                $pin disconnect
+                odb::dbInst_destroy $stage
+                odb::dbNet_destroy $net
+                $pin connect $feed
+                est::estimate_parasitic_net [get_nets [$feed getName]]
+                set offset [partition_offset $inst $late_ratio $top_mean]
+                incr changes
+                puts [format "eco: stage %s taken off %s, offset %.1f ps" $stage_name $name $offset]
+            } else {
+                break
+            }
+        }
+        puts [format "eco: partition %s clock offset %.1f ps, now %.1f ps (target %.1f)" $name $before $offset $target]
+    }
+    return $changes
+}
+
+# A clock gate is clocked at the top of its branch, ahead of its registers.
+# On the top's run R10 the enable of u_weight_dealer/u_in_gate comes from the
+# port wgt_valid, whose budget counts from the top's mean register, 262 ps
+# after the gate's clock, and missed by 8.3 ps while the gate's 136 registers
+# had over 100 ps of setup to spare. A gate whose enable misses the margin
+# gets delay stages ahead of its clock pin, while the enable's slack grows.
+# Hold of the registers behind it is repaired afterwards.
+set gate_stage_limit 3
+
+proc delay_gate_clocks {prefix margin} {
+    global gate_stage_limit
+    set block [ord::get_db_block]
+    set delayed 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set pin [get_pins -quiet [$inst getName]/ENA]
+        if {[llength $pin] != 1} {
+            error "eco: no timing pin for [$inst getName]/ENA"
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack >= $margin} continue
+        set clock [$inst findITerm CLK]
+        lassign [$clock getAvgXY] ok x y
+        set before $slack
+        for {set count 0} {$count < $gate_stage_limit && $slack < $margin} {incr count} {
+            set feed [$clock getNet]
+            set name ${prefix}_gate_delay_${delayed}_$count
+            $clock disconnect
+            set net [clock_stage $name BUFx2_ASAP7_75t_L $feed $x $y]
+            $clock connect $net
+            foreach each [list [$feed getName] [$net getName]] {
+                est::estimate_parasitic_net [get_nets $each]
+            }
+            sta::worst_slack_cmd max
+            set next [get_property $pin slack_max]
+            if {$next <= $slack} {
+                $clock disconnect
+                odb::dbInst_destroy [$block findInst $name]
+                odb::dbNet_destroy $net
+                $clock connect $feed
+                est::estimate_parasitic_net [get_nets [$feed getName]]
+                break
+            }
+            set slack $next
+        }
+        if {$slack > $before} {
+            puts [format "eco: clock of %s delayed, enable slack %.1f to %.1f ps" [$inst getName] $before $slack]
+            incr delayed
+        }
+    }
+    return $delayed
 }
 
 # ----------------------------------------------------------------------------
@@ -440,6 +651,12 @@ source [file join [file dirname $eco_script] clock_leaves.tcl]
 set leaf_splits [split_slow_leaves $clock_slew_target $round_prefix]
 sta::delays_invalid
 
+set partition_stages_removed [balance_partition_clocks]
+sta::delays_invalid
+set gates_delayed [delay_gate_clocks $round_prefix $setup_margin_ps]
+sta::delays_invalid
+
+set drivers_sized 0
 set net_splits [split_slow_nets $round_prefix]
 set enable_repeats [repeat_gate_enables $round_prefix $setup_margin_ps]
 global_connect
@@ -554,7 +771,10 @@ set touched [expr {[llength $added] + [llength $resized] + [llength $moved] + [l
 set share [expr {100.0 * $touched / $instances_before}]
 set counts [dict create \
     clock_leaves_split $leaf_splits \
+    partition_stages   $partition_stages_removed \
+    gate_clocks_delayed $gates_delayed \
     nets_split         $net_splits \
+    drivers_sized      $drivers_sized \
     enables_repeated   $enable_repeats \
     cells_added        [llength $added] \
     cells_resized      [llength $resized] \
