@@ -163,12 +163,16 @@ partition's offset from the arrival at its pin and the latency in its view,
 and takes delay stages off a branch that is late by more than half a
 stage. The reconstruction unit keeps the clock stage's offset of -12 ps,
 which its entropy inputs need for hold at the top. A clock gate whose
-enable still misses the setup margin gets up to three ``BUFx2`` stages
-ahead of its clock pin, each kept only if it adds to the enable's slack.
-This spends the spare setup of the gate's registers on the enable, and
-hold repair follows. On the final database of run R10 the lanes came to
-within 5 ps of the top's mean with five stages taken off, and one stage
-took the enable of ``u_weight_dealer/u_in_gate`` from -8.3 to +12.1 ps.
+enable still misses the setup margin is swapped to the next faster
+threshold voltage while that adds to the enable's slack, since the gate's
+setup time at the slow corner is about 15 ps shorter in LVT and 25 ps
+shorter in SLVT than in RVT. A delay stage ahead of the gate's clock pin
+would serve too, but it moves the gate's registers later, and those of
+``u_weight_dealer/u_in_gate`` capture ports 29 ps after the top's mean
+against sign-off's port-skew limit of 46 ps (sign-off S10). On the final
+database of run R10 the lanes came to within 5 ps of the top's mean with
+five stages taken off, and the SLVT gate took the enable of
+``u_in_gate`` from -8.3 to +9.2 ps and its registers 15.8 ps earlier.
 
 Every port but the clocks gets a ``BUFx2`` at placement (``buffer_ports``),
 so that the level above sees one known driver or load at each pin.

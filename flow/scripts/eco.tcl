@@ -399,18 +399,6 @@ proc mean_of {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc clock_stage {name master feed x y} {
-    set block [ord::get_db_block]
-    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$stage findITerm A] connect $feed
-    [$stage findITerm Y] connect $net
-    $stage setLocation [expr {int($x)}] [expr {int($y)}]
-    $stage setPlacementStatus PLACED
-    return $net
-}
-
 # Delay stages of a partition's branch, the one next to the pin first
 proc partition_stages {pin} {
     set stages {}
@@ -489,19 +477,29 @@ proc balance_partition_clocks {} {
     return $changes
 }
 
-# A clock gate is clocked at the top of its branch, ahead of its registers.
-# On the top's run R10 the enable of u_weight_dealer/u_in_gate comes from the
-# port wgt_valid, whose budget counts from the top's mean register, 262 ps
-# after the gate's clock, and missed by 8.3 ps while the gate's 136 registers
-# had over 100 ps of setup to spare. A gate whose enable misses the margin
-# gets delay stages ahead of its clock pin, while the enable's slack grows.
-# Hold of the registers behind it is repaired afterwards.
-set gate_stage_limit 3
+# A clock gate is clocked at the top of its branch, ahead of its registers,
+# so its enable has the least time of any input of its cone. On the top's
+# run R10 the enable of u_weight_dealer/u_in_gate, from the port wgt_valid,
+# missed by 8.3 ps against the RVT gate's setup time of about 70 ps. A gate
+# whose enable misses the setup margin is swapped to the next faster
+# threshold voltage while that adds to the enable's slack (LVT about 15 ps
+# and SLVT about 25 ps less setup time at the slow corner). A delay stage
+# ahead of the gate's clock pin was not used, since it moves the gate's
+# registers later, and on R10 those of u_in_gate capture ports 29 ps after
+# the top's mean against sign-off's port-skew limit of 46 ps.
+proc faster_gate {master} {
+    set name [$master getName]
+    foreach {slower faster} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$slower $name]} {
+            return [[ord::get_db] findMaster [string range $name 0 end-[string length $slower]]$faster]
+        }
+    }
+    return NULL
+}
 
-proc delay_gate_clocks {prefix margin} {
-    global gate_stage_limit
+proc speed_gate_enables {margin} {
     set block [ord::get_db_block]
-    set delayed 0
+    set swapped 0
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set pin [get_pins -quiet [$inst getName]/ENA]
@@ -509,37 +507,27 @@ proc delay_gate_clocks {prefix margin} {
             error "eco: no timing pin for [$inst getName]/ENA"
         }
         set slack [get_property $pin slack_max]
-        if {$slack >= $margin} continue
-        set clock [$inst findITerm CLK]
-        lassign [$clock getAvgXY] ok x y
         set before $slack
-        for {set count 0} {$count < $gate_stage_limit && $slack < $margin} {incr count} {
-            set feed [$clock getNet]
-            set name ${prefix}_gate_delay_${delayed}_$count
-            $clock disconnect
-            set net [clock_stage $name BUFx2_ASAP7_75t_L $feed $x $y]
-            $clock connect $net
-            foreach each [list [$feed getName] [$net getName]] {
-                est::estimate_parasitic_net [get_nets $each]
-            }
-            sta::worst_slack_cmd max
+        set original [[$inst getMaster] getName]
+        while {$slack < $margin} {
+            set slower [$inst getMaster]
+            set faster [faster_gate $slower]
+            if {$faster eq "NULL"} break
+            $inst swapMaster $faster
             set next [get_property $pin slack_max]
             if {$next <= $slack} {
-                $clock disconnect
-                odb::dbInst_destroy [$block findInst $name]
-                odb::dbNet_destroy $net
-                $clock connect $feed
-                est::estimate_parasitic_net [get_nets [$feed getName]]
+                $inst swapMaster $slower
                 break
             }
             set slack $next
         }
         if {$slack > $before} {
-            puts [format "eco: clock of %s delayed, enable slack %.1f to %.1f ps" [$inst getName] $before $slack]
-            incr delayed
+            puts [format "eco: clock gate %s swapped from %s to %s, enable slack %.1f to %.1f ps" \
+                      [$inst getName] $original [[$inst getMaster] getName] $before $slack]
+            incr swapped
         }
     }
-    return $delayed
+    return $swapped
 }
 
 # ----------------------------------------------------------------------------
@@ -653,7 +641,7 @@ sta::delays_invalid
 
 set partition_stages_removed [balance_partition_clocks]
 sta::delays_invalid
-set gates_delayed [delay_gate_clocks $round_prefix $setup_margin_ps]
+set gates_swapped [speed_gate_enables $setup_margin_ps]
 sta::delays_invalid
 
 set drivers_sized 0
@@ -772,7 +760,7 @@ set share [expr {100.0 * $touched / $instances_before}]
 set counts [dict create \
     clock_leaves_split $leaf_splits \
     partition_stages   $partition_stages_removed \
-    gate_clocks_delayed $gates_delayed \
+    clock_gates_swapped $gates_swapped \
     nets_split         $net_splits \
     drivers_sized      $drivers_sized \
     enables_repeated   $enable_repeats \
