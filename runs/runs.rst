@@ -403,6 +403,35 @@ R10    top          ECO round   -8.3        \-          +0.9        \-        0 
 R10    top          final       -8.3        -10.6       +0.9        \-        0      \-          58,837
 =====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
 
+1.12 Clock offsets in the ECO stage and run R11
+-----------------------------------------------
+
+Run R11 repeated R10's ECO stage, finish and GDS on R9's routed database
+with the ECO stage of commit d14ef06 (8 threads); the stages before it are
+R9's. The record ``ninth_pass.rst`` gives the causes and the change.
+
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+R11    top          ECO round   -3.1        \-          -2.1        \-        0      \-          58,781
+R11    top          ECO round   +2.1        \-          +3.5        \-        0      \-          58,844
+R11    top          final       +2.1        0.0         +3.5        \-        0      \-          58,844
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Result
+=====  ===========  =======  ===========================================================
+S11a   recon (B0)   OPEN     ``--only frozen`` with signoff 1.6d, tried again: stops as
+                             in S7
+SC5    top (R11)    PASS     ``make scan-check-ldec_top``: 7 chains, 36,780 flops
+F5     flat (R11)   FAIL     0.926 ns: setup -8.7 ps, all on ``ent_sym_data`` into the
+                             unit; hold +3.5 ps; every other edge met
+F5b    flat (R11)   FAIL     0.893 ns: setup -30.9 ps, hold +3.5 ps
+CM5    flat (R11)   \-       ``make clock-metrics-flat``: lanes +2.9 to +5.2 ps and the
+                             unit -13.3 ps against the top's mean of 579.5 ps (SS); the
+                             top's own spread 94.6 ps
+=====  ===========  =======  ===========================================================
+
 2. Function runs
 ================
 
