@@ -61,7 +61,7 @@ DR-11  minor     The hyperprior buffer holds one tile; an early   ``hyp_ready`` 
                  next-tile beat overwrites rows still read.       convolution block has read the hyperprior.       hyperprior source.
 DR-12  minor     A decoder that needs 15 indices of lookahead     Symbol ``k`` may come any time after index       Bench: slowest and fastest entropy returns.      pass (B2)
                  never finishes the last tile.                    ``k``; the decoder never waits for ``k+1``.
-DR-13  minor     The entropy pin-to-flop time is 296 ps at 1.08   Figures restated; partition clock pins           Flat timing over the routed levels at both       fail (F4) [3]
+DR-13  minor     The entropy pin-to-flop time is 296 ps at 1.08   Figures restated; partition clock pins           Flat timing over the routed levels at both       fail (F5) [3]
                  GHz and 285 ps at 1.12 GHz, before the           advanced by their views' insertion delay.        clock rates.
                  partition's own clock latency.
 DR-14  minor     North ports cannot cross the lanes on M6,        North pins on M7.                                Floorplan check in CI (pin sides and layers).    pass (P4)
@@ -78,13 +78,16 @@ and 1; slice 3 of that case is not run, to keep the bench within its time.
 [2] The second of the two back-to-back tiles is checked for slice 0 rows 0
 to 2 only.
 
-[3] Flat timing of run R10's top with R4's lane and R8's unit (F4) meets
+[3] Flat timing of run R11's top with R4's lane and R8's unit (F5) meets
 every partition edge at 0.926 ns but one: the entropy symbol inputs into
-the unit miss setup by 23.3 ps, with 14.4 ps of hold left at the fast
-corner. The lanes' registers sit 19 to 37 ps after the top's mean and move
-the flat port reference 14 ps later, and the unit's own hold buffers on
-these inputs take about 145 ps at SS. At 0.893 ns (F4b) the same edge
-misses by 34.9 ps (``runs/eighth_pass.rst``).
+the unit miss setup by 8.7 ps, with 4.8 ps of hold left at the fast
+corner. Run R10 (F4) had missed by 23.3 ps while the lanes' registers sat
+19 to 37 ps after the top's mean. R11's ECO stage brought them within
+5 ps, which moved the flat port reference 14 ps earlier. What remains is
+the input's window: the unit's own hold buffers on these inputs (about
+175 ps at SS, for its ``-min 0`` budget) and the top's port hold buffer
+leave no clock offset that meets setup at SS and hold at FF together. At
+0.893 ns (F5b) the flat setup is -30.9 ps (``runs/ninth_pass.rst``).
 
 3. Second review
 ==================
