@@ -30,7 +30,7 @@ DR-1   serious   Identical lanes in lockstep cannot tell which    ``head_bias_en
                  all add it or none. The bias read also           words once and holds them for its four quads,    non-zero biases on all 96 outputs (cases
                  collides with head weight reads.                 which frees the bank for the bias read.          ``base`` and ``table``).
 DR-2   serious   A convolution block of ``9*Cin/8 + 1`` words is  Bias and requantization take two words, so       Bench: the weight stream built from the          pass (B2)
-                 odd; dealt two words a beat, later blocks land   every block is even (102 to 246 words with      specification's order for all four slices;
+                 odd; dealt two words a beat, later blocks land   every block is even (102 to 246 words with       specification's order for all four slices;
                  in the wrong lane.                               the padding word at ``LANE_CIN`` 6).             a lane swap changes every output.
 DR-3   serious   ``lat_ready`` low during a 16-beat symbol burst  Latents-out FIFO of 4 beats; ``ent_sym_ready``   Bench: ``lat_ready`` low for 1,000 cycles        pass (B2)
                  loses the symbols still in flight.               high only with 2 beats free; the symbol          during a burst; latency at most 9 and every

@@ -125,30 +125,40 @@ pin so that the pin arrival plus the partition's own insertion delay lands
 on the mean of the top's registers. A partition's insertion delay is the
 mean latency of its registers behind its clock pin, midway between the
 early and the late arrival, as each abstract session writes it
-(``LEVEL_CORNER.latency``). The table below gives it for the partitions
-built at commit 3a9798a, as the A0 hand-off run HO1 copied it.
+(``LEVEL_CORNER.latency``). The table below gives it for the lane of run
+R4 and the reconstruction unit of run R8, as their abstract stages wrote
+it.
 
 ==============  ==========  ==========  ==========  ======
 Level           SS (ps)     TT (ps)     FF (ps)     Run
 ==============  ==========  ==========  ==========  ======
-``ldec_lane``   248.6       186.3       151.4       HO1
-``ldec_recon``  203.0       154.7       127.4       HO1
+``ldec_lane``   248.6       186.3       151.4       R4
+``ldec_recon``  207.3       157.9       130.0       R8
 ==============  ==========  ==========  ==========  ======
 
 The late arrival at the registers, counted with the clock port's driving
-cell, spreads over 88.7 ps in the lane and 45.5 ps in the reconstruction
-unit at SS (``LEVEL_clock.rpt``, run HO1). The lane's figures rest on the
+cell, spreads over 88.7 ps in the lane and 48.4 ps in the reconstruction
+unit at SS (``runs/clock_metrics_ldec_lane.rpt`` and
+``runs/clock_metrics_ldec_recon.rpt``). The lane's figures rest on the
 SRAMs' typical model and are estimates.
 
-The clock latency at each partition pin of the routed top and the top's own
-insertion delay are not measured at ``LANE_CIN`` 6, because the top has not
-been routed at that size. At the clock stage of run R3, on estimated wires
-at SS, the clock pins of ``u_lane0``, ``u_lane3`` and ``u_recon`` were
-reached at 543.0, 538.7 and 564.3 ps, and every partition's registers landed
-within 10.9 ps of the top's mean (``runs/third_pass.rst``, section 4). On the routed
-wires of the same run's global route the reconstruction unit was 38.9 ps
-early. ``LEVEL_clock.rpt`` of the top's hand-off lists the latency of every
-partition pin and the spread of the top's registers at SS and FF.
+The routed top of run R11 reaches each partition's clock pin at the late
+arrivals below, and its own registers at a mean late arrival of 579.5 ps
+at SS and 360.7 ps at FF (``make clock-metrics-ldec_top``, run CM5). The
+flat reading of the same run puts every lane's registers 2.9 to 5.2 ps
+after the top's mean and the unit's 13.3 ps before it at SS
+(``make clock-metrics-flat``), which is the offset of -12 ps that the
+unit's entropy inputs need for hold at the top.
+
+=================  ==========  ==========  ===============
+Pin                SS (ps)     FF (ps)     Slew, SS (ps)
+=================  ==========  ==========  ===============
+``u_lane0/clk``    311.3       202.1       18.7
+``u_lane1/clk``    313.2       203.7       19.0
+``u_lane2/clk``    313.0       202.9       19.0
+``u_lane3/clk``    311.0       201.7       18.8
+``u_recon/clk``    340.9       225.3       23.5
+=================  ==========  ==========  ===============
 
 3. Port budgets
 ===============
@@ -367,14 +377,17 @@ Bin     Level           Verdict             Setup (ps)     Hold (ps)      Run
 ======  ==============  ==================  =============  =============  ==============
 A0      ``ldec_lane``   PASS                +9.7 (est.)    +7.9 (est.)    S5 (R4)
 A0      ``ldec_recon``  PASS                +25.6          +5.7           S5 (R8)
-A0      ``ldec_top``    not signed off      -8.5 (est.)    +0.9 (est.)    S10 (R10)
+A0      ``ldec_top``    see below           +2.1 (est.)    +3.5 (est.)    S11 (R11)
 B0      ``ldec_lane``   PASS                met (est.)     met (est.)     B1
 B0      ``ldec_recon``  OPEN (``tool:``)    +14.1          +5.7           B2
 B0      ``ldec_top``    not built           not measured   not measured   \-
 ======  ==============  ==================  =============  =============  ==============
 
-A0 is not signed off, because the top misses setup on 2 endpoints and the
-slew limit on 2 pins (S10). Flat timing across the partition edges (F4)
-misses the entropy symbol inputs into the unit by 23.3 ps. The B0 rounds
-have run on the partitions only; the top has no B0 database.
+Sign-off S11 of the top passed every check. Its verdict was SIGNOFF FAIL
+only because two pending rows, for the setup and slew misses of S10, no
+longer named a failure, and they were removed. Run S12 repeats the whole
+sign-off without them (``runs/runs.rst``). Flat timing across the
+partition edges (F5) still misses the entropy symbol inputs into the unit
+by 8.7 ps, so A0 is not closed on that item. The B0 rounds have run on the
+partitions only; the top has no B0 database.
 ``signoff/pending`` lists every open item with its figure.

@@ -142,3 +142,58 @@ entropy inputs that counts the top's own minimum path, which would let the
 unit's flow drop most of its hold buffers. That changes the unit's
 constraints, so it needs the unit and then the top to be built again, and
 it was not made in this run.
+
+5. Sign-off S11 of R11
+======================
+
+``signoff run signoff/ldec_top.toml -j 12 --record`` on R11's final
+database took about 100 minutes and wrote its figures to
+``runs/signoff.csv``. Every check passed. The verdict was SIGNOFF FAIL,
+because the pending rows for setup and slew, written for S10's misses, no
+longer named a failure:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 3578 s
+           fail pending/slew/*: nothing fails under the pending row ldec_top:electrical:slew/*: remove the row
+   FAIL  slack        42 of 43 items passed, 3578 s
+           fail pending/setup/*: nothing fails under the pending row ldec_top:slack:setup/*: remove the row
+   SIGNOFF FAIL ldec_top (not signed off): 27 passed; failed: slack, electrical
+
+Both rows were removed, and run S12 repeats the whole sign-off without
+them (``runs/runs.rst``).
+
+=================================  ==========================================
+Check                              S11 (R11)
+=================================  ==========================================
+Setup, SS                          +2.1 ps, ``u_broadcast/read_source_q[0]``
+                                   into ``select_data_q[157]``
+Hold, FF                           +3.5 ps, ``u_symbol_writer/merge_high_q[57]``
+                                   into ``u_sbuf6/u_ram/wd_in[121]``
+Slew                               0 pins over; worst 319.9 ps at SS on
+                                   ``u_weight_dealer/_1332_/Y`` (limit 320)
+Clocks                             pass: clock-pin slew 43.8 ps at TT, port
+                                   skew 25.4 ps at SS against a mean of
+                                   539.9 ps (29.2 ps in S10)
+Static drop                        0.76% VDD, 0.78% VSS (limit 2%)
+DRC, LVS, routing, grid, macros    pass (DRC on 412 of 2,059 windows, as
+                                   drawn by the tool)
+Function checks                    pass: bench, coverage, mutants (survivors
+                                   95 and 109, as in S10), gate-level runs,
+                                   equivalence, RTL, crossings
+Power                              164.3 mW, with the activity of the
+                                   bench's workload
+=================================  ==========================================
+
+The flow's final report and sign-off agree on setup and hold to 0.1 ps.
+The margins are thin at every figure, which the B0 rounds must allow for.
+
+6. Open after R11
+=================
+
+* Flat timing of the entropy symbol inputs into the unit (section 4).
+* The spread of the top's own registers, 94.6 ps at SS against the aim of
+  60 ps.
+* The top's B0 rounds, which start from R11's final database (F5b: -30.9
+  ps of flat setup at 0.893 ns).
+

@@ -357,7 +357,7 @@ S8     top (R9)     FAIL     ``--only timing`` on R9's final database: setup -8.
                              endpoint, a clock-gate enable), hold -4.75 ps at FF (3 SRAM
                              write-data inputs), slew 64 pins at up to 387.2 ps; clocks
                              pass, and their pending row had to go
-S8b    top (R9)     \-        placement, macros, grid, power, IR (0.76% VDD, 0.78% VSS)
+S8b    top (R9)     \-       placement, macros, grid, power, IR (0.76% VDD, 0.78% VSS)
                              and LVS pass; routing not ended at this commit; DRC not run
 =====  ===========  =======  ===========================================================
 
@@ -423,6 +423,11 @@ Run    Level        Verdict  Result
 =====  ===========  =======  ===========================================================
 S11a   recon (B0)   OPEN     ``--only frozen`` with signoff 1.6d, tried again: stops as
                              in S7
+S11    top (R11)    FAIL     whole run, ``-j 12 --record``, about 100 minutes: every check
+                             passes (setup +2.1 ps, hold +3.5 ps, worst slew 319.9 ps,
+                             static drop 0.78%, DRC, LVS, routing, clocks); failed only
+                             on the setup and slew rows of S10, which named no failure
+                             and were removed
 SC5    top (R11)    PASS     ``make scan-check-ldec_top``: 7 chains, 36,780 flops
 F5     flat (R11)   FAIL     0.926 ns: setup -8.7 ps, all on ``ent_sym_data`` into the
                              unit; hold +3.5 ps; every other edge met
