@@ -84,10 +84,12 @@ the unit miss setup by 8.7 ps, with 4.8 ps of hold left at the fast
 corner. Run R10 (F4) had missed by 23.3 ps while the lanes' registers sat
 19 to 37 ps after the top's mean. R11's ECO stage brought them within
 5 ps, which moved the flat port reference 14 ps earlier. What remains is
-the input's window: the unit's own hold buffers on these inputs (about
-175 ps at SS, for its ``-min 0`` budget) and the top's port hold buffer
-leave no clock offset that meets setup at SS and hold at FF together. At
-0.893 ns (F5b) the flat setup is -30.9 ps (``runs/ninth_pass.rst``).
+the input's window: the budget lets the input change from 0 to 65% of the
+period after a reference register whose clock path splits from the unit's
+at the root of the tree, so hold at FF needs the top's port hold buffer and
+the unit's own hold buffers (about 175 ps at SS), which then break setup
+at SS. No clock offset meets both. At 0.893 ns (F5b) the flat setup is
+-30.9 ps (``runs/ninth_pass.rst``).
 
 3. Second review
 ==================

@@ -130,18 +130,23 @@ the top's own registers is 94.6 ps at SS, against the aim of 60 ps, and
 was not worked on in this run.
 
 The entropy symbol input still misses in flat timing, by 8.7 ps instead of
-23.3 ps. Its window is closed by the budgets rather than by the clocks.
-The path carries the top's port hold buffer and six hold buffers of the
-unit's own flow (about 175 ps at SS), which the unit needs for its
-``-min 0`` budget against a reference whose clock path splits from the
-unit's at the root of the tree. With setup at -8.7 ps at SS and hold at
-+4.8 ps at FF on the same input, moving the unit's clock later by the 10 ps
-at SS that setup asks for takes about 6 ps of hold at FF, so no clock
-offset meets both. The fix is a minimum input delay for the unit's
-entropy inputs that counts the top's own minimum path, which would let the
-unit's flow drop most of its hold buffers. That changes the unit's
-constraints, so it needs the unit and then the top to be built again, and
-it was not made in this run.
+23.3 ps. Its window is closed by the budget rather than by the clocks. The
+input may change from 0 ps to 65% of the period after the budget's
+reference register, whose clock path splits from the unit's at the root of
+the top's tree, so 5% OCV applies to the whole of both clock paths. At FF
+the unit's flop is clocked 52.5 ps (late) after the reference (early) on
+F4's worst hold path, and the input needs that much delay, plus hold time
+and uncertainty, ahead of the flop. That is what the top's port hold
+buffer and the unit's own six hold buffers provide (about 175 ps at SS),
+and at SS the same delay breaks setup. With setup at -8.7 ps at SS and
+hold at +4.8 ps at FF, moving the unit's clock later by the 10 ps at SS
+that setup asks for takes about 6 ps of hold at FF, and fewer hold buffers
+in the unit would break flat hold, so neither the clocks nor the unit's
+minimum input delay can meet both. A register stage for the entropy symbol
+inputs at the top, beside their pins, would give the path into the unit a
+whole cycle and cost one cycle of symbol-to-write latency (5 of the 9
+allowed). That is an RTL change after freeze and a rebuild of the top,
+and it was not made in this run.
 
 5. Sign-off S11 of R11
 ======================

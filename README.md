@@ -27,9 +27,9 @@ takes delay stages off late partition clock branches, swaps a clock gate
 whose enable misses to a faster threshold voltage and gives short slow
 nets a stronger driver (`runs/ninth_pass.rst`). Flat timing of the routed
 hierarchy (run F5) misses one partition edge: the entropy symbol inputs
-into the unit, by 8.7 ps (23.3 ps on R10), because the unit's own hold
-buffers for its `-min 0` budget leave the input no window at both
-corners. At 0.893 ns (B0) the lane is SIGNOFF PASS (run B1); the
+into the unit, by 8.7 ps (23.3 ps on R10), because the input's budget
+and the clock OCV between the budget's reference and the unit leave it no
+window at both corners. At 0.893 ns (B0) the lane is SIGNOFF PASS (run B1); the
 reconstruction unit needs no change there (setup +14.1 ps) and is OPEN on
 one `tool:` row, since signoff will not compare a database with itself
 (run B2; tried again with signoff 1.6d in S7, S9c and S11a, same stop).
@@ -130,14 +130,16 @@ From runs R9 to R11 and sign-offs S8 to S11 (`runs/seventh_pass.rst`,
 
 - Flat timing (F5, on R11) misses the entropy symbol inputs into the unit
   by 8.7 ps at 0.926 ns, with 4.8 ps of hold left at FF on the same
-  inputs, so the design is not closed on that item. The unit's flow pads
-  these inputs with about 175 ps of hold buffers at SS for its `-min 0`
-  budget, and no clock offset meets setup at SS and hold at FF together.
+  inputs, so the design is not closed on that item. The input may change
+  from 0 to 65% of the period after a reference register whose clock path
+  splits from the unit's at the root of the tree, so hold at FF needs the
+  top's and the unit's hold buffers (about 175 ps at SS), which then break
+  setup at SS. No clock offset, and no smaller hold padding, meets both.
   Attempts: the unit's east budget raised by 20 ps for the top's clock
   offset (commit 3408d2f), and R11's partition clock offsets (23.3 to
-  8.7 ps). The next attempt is a minimum input delay for the
-  unit's entropy inputs that counts the top's own minimum path, which
-  needs the unit and then the top to be built again.
+  8.7 ps). The next attempt is a register stage for the entropy symbol
+  inputs at the top beside their pins (one cycle of the 4 cycles of
+  latency left), an RTL change that needs the top to be built again.
 - The top's own registers spread over 94.6 ps at SS (flat clock metrics,
   R11) against the aim of 60 ps; this was not worked on after R3's tree.
 - The top's margins are thin: setup +2.1 ps at SS, hold +3.5 ps at FF and
