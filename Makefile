@@ -276,7 +276,7 @@ pictures:
 
 PYTHON ?= /usr/bin/python3
 
-.PHONY: model cases reset-x bench ci
+.PHONY: model cases reset-x bench ci equiv-east
 model:
 	$(PYTHON) model/ldec_model.py --self-test
 	$(PYTHON) model/ldec_model.py tests/cases/base tests/cases/overflow tests/cases/table
@@ -289,6 +289,12 @@ reset-x:
 
 bench:
 	signoff run signoff/ldec_top.toml --only design,bench --out $(BUILD)/signoff/bench
+
+# Proof that the east symbol register at the top gives the unit what its own
+# input register gave; two bad copies must fail
+equiv-east:
+	mkdir -p $(BUILD)/equiv && cd tests/equiv && \
+	    sby -f --prefix $(BUILD)/equiv/east_symbol_register east_symbol_register.sby
 
 # The checks of every landing (the README's test command)
 ci:

@@ -58,12 +58,19 @@ set core_edge [at_mean_arrival clk]
 set east_channel      20
 set east_clock_offset 20
 set east_budget [expr {0.65 * $clk_period + $east_channel + $east_clock_offset}]
-set ent_inputs  [get_ports {ent_idx_ready ent_sym_valid ent_sym_data[*]}]
+set ent_inputs  [get_ports {ent_idx_ready}]
 set ent_outputs [get_ports {ent_idx_valid ent_idx_data[*] ent_sym_ready}]
 set_input_delay  {*}$core_edge -max $east_budget $ent_inputs
 set_input_delay  {*}$core_edge -min 0            $ent_inputs
 set_output_delay {*}$core_edge -max $east_budget $ent_outputs
 set_output_delay {*}$core_edge -min 0            $ent_outputs
+
+# The symbol beat from the top's east symbol register, a flop beside the
+# east pins and the 6 um channel: its clock-to-output, the channel and the
+# clock offset fit in 25%
+set sym_inputs [get_ports {sym_valid sym_data[*]}]
+set_input_delay {*}$core_edge -max [expr {0.25 * $clk_period}] $sym_inputs
+set_input_delay {*}$core_edge -min 0                          $sym_inputs
 
 # Pending values from the gather unit beside the unit
 set gather_inputs [get_ports {rc_valid rc_mean[*] rc_scale[*] rc_lrp[*]}]
@@ -90,9 +97,9 @@ set_output_delay {*}$core_edge -min 0                          [get_ports rc_cre
 set_output_delay {*}$core_edge -max [expr {0.55 * $clk_period}] [get_ports {tbl_rdata[*]}]
 set_output_delay {*}$core_edge -min 0                          [get_ports {tbl_rdata[*]}]
 
-# The synchronized core reset gates the entropy transfer counts on its way
-# in, so it must arrive early. The top drives it from a
-# reset register beside the unit's south-east corner.
+# The core reset feeds the unit's reset register. The top drives it from
+# a reset register beside the unit's south-east corner, and the tight
+# budget keeps that register there.
 set_input_delay {*}$core_edge -max [expr {0.08 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0                          [get_ports rst_n]
 

@@ -265,7 +265,7 @@ does not stall once a symbol is accepted.
 ====  =====================================  ============================
 Edge  Register                               Unit
 ====  =====================================  ============================
-1     east input register                    reconstruction unit
+1     east symbol register                   top, beside the east pins
 2     sum and clamp register                 reconstruction unit
 3     output register                        reconstruction unit
 4     merge register                         top

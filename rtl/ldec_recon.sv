@@ -24,9 +24,9 @@ module ldec_recon (
     output logic         ent_idx_valid,
     input  logic         ent_idx_ready,
     output logic [47:0]  ent_idx_data,
-    input  logic         ent_sym_valid,
     output logic         ent_sym_ready,
-    input  logic [63:0]  ent_sym_data
+    input  logic         sym_valid,
+    input  logic [63:0]  sym_data
 );
 
     logic [63:0][15:0]  table_entries;
@@ -78,9 +78,8 @@ module ldec_recon (
     // Reset register
     // ------------------------------------------------------------------------
 
-    // The symbol handshake takes rst_n straight from the pin, while the
-    // unit's own flops take this registered copy, so the pin net drives only
-    // a few gates.
+    // The unit's flops take this registered copy of the pin, so the pin net
+    // drives one flop.
     always_ff @(posedge clk) begin
         reset_q <= rst_n;
     end
@@ -170,7 +169,6 @@ module ldec_recon (
     ldec_recon_east u_east (
         .clk           (clk),
         .rst_n         (reset_q),
-        .port_rst_n    (rst_n),
         .lat_space     (lat_space),
         .index_empty   (index_empty),
         .index_head    (index_head),
@@ -178,9 +176,9 @@ module ldec_recon (
         .ent_idx_valid (ent_idx_valid),
         .ent_idx_ready (ent_idx_ready),
         .ent_idx_data  (ent_idx_data),
-        .ent_sym_valid (ent_sym_valid),
         .ent_sym_ready (ent_sym_ready),
-        .ent_sym_data  (ent_sym_data),
+        .sym_valid     (sym_valid),
+        .sym_data      (sym_data),
         .symbol_valid  (symbol_valid),
         .symbol_data   (symbol_data)
     );

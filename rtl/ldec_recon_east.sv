@@ -5,7 +5,6 @@
 module ldec_recon_east (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        port_rst_n,
     input  logic        lat_space,
 
     // Index FIFO head
@@ -17,9 +16,12 @@ module ldec_recon_east (
     output logic        ent_idx_valid,
     input  logic        ent_idx_ready,
     output logic [47:0] ent_idx_data,
-    input  logic        ent_sym_valid,
     output logic        ent_sym_ready,
-    input  logic [63:0] ent_sym_data,
+
+    // Symbol beat accepted at the top's east pins one edge earlier, from the
+    // top's east symbol register
+    input  logic        sym_valid,
+    input  logic [63:0] sym_data,
 
     // Accepted symbol beat
     output logic        symbol_valid,
@@ -41,19 +43,9 @@ module ldec_recon_east (
     logic        index_sent_q;
     logic        index_load;
 
-    logic        symbol_valid_q;
-    logic [63:0] symbol_data_q;
-
     logic [4:0]  outstanding_q;
     logic [4:0]  outstanding;
     logic        symbol_ready_q;
-
-    // The top gates ent_idx_valid and ent_sym_ready with a reset register of
-    // its own beside the east pins. A symbol is accepted here only while
-    // port_rst_n is high, which is exactly when that gate is open.
-    logic        symbol_accept;
-
-    assign symbol_accept = ent_sym_valid && symbol_ready_q && port_rst_n;
 
     // ------------------------------------------------------------------------
     // Index output register
@@ -94,23 +86,16 @@ module ldec_recon_east (
     assign ent_idx_data  = out_data_q;
 
     // ------------------------------------------------------------------------
-    // Symbol input register
+    // Symbol input
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            symbol_valid_q <= 1'b0;
-        end else begin
-            symbol_valid_q <= symbol_accept;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        symbol_data_q <= ent_sym_data;
-    end
-
-    assign symbol_valid = symbol_valid_q;
-    assign symbol_data  = symbol_data_q;
+    // The symbol input register stands at the top beside the east pins, so
+    // that the path from the pins has a flop within the top's few microns
+    // and the path into this unit a whole cycle. It takes a beat when
+    // ent_sym_valid and the gated ent_sym_ready are high at the pins, and
+    // this unit sees the beat in the next cycle, as it saw its own register.
+    assign symbol_valid = sym_valid;
+    assign symbol_data  = sym_data;
 
     // ------------------------------------------------------------------------
     // Outstanding index beats
@@ -118,7 +103,7 @@ module ldec_recon_east (
 
     // The counter takes the registered transfers, so it lags one edge.
     // outstanding adds them back and counts every transfer up to the last edge.
-    assign outstanding = outstanding_q + {4'd0, index_sent_q} - {4'd0, symbol_valid_q};
+    assign outstanding = outstanding_q + {4'd0, index_sent_q} - {4'd0, sym_valid};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -157,7 +142,9 @@ module ldec_recon_east (
 
     always_ff @(posedge clk) begin
         if (rst_n && checks_armed) begin
-            assert (!symbol_accept || (outstanding != 5'd0));
+            // A beat arrives one edge after its transfer, so the count of
+            // that edge held the beat's index.
+            assert (!sym_valid || (outstanding_q != 5'd0));
             assert (outstanding <= 5'd16);
             assert (!(index_taken_q && ent_idx_valid));
             assert (!index_offered_q || (ent_idx_valid && (ent_idx_data == index_offered_data_q)));

@@ -631,6 +631,32 @@ module ldec_top (
     logic [63:0] rec_data;
     logic        ent_idx_valid_q;
     logic        ent_sym_ready_q;
+    logic        sym_reset_q;
+    logic        sym_valid_q;
+    logic [63:0] sym_data_q;
+
+    // East symbol register, beside the east pins. The entropy inputs have
+    // 35% of the period from the pins, too little to reach into the unit
+    // once the clock's variation over the whole tree is counted, so they
+    // end on flops here and the unit takes the registered beat. A beat is
+    // taken when ent_sym_valid meets the gated ent_sym_ready; sym_reset_q
+    // follows the unit's own reset register (east_rst_n and recon_rst_n are
+    // equal registers), so the unit sees what its own input register gave.
+    always_ff @(posedge clk) begin
+        sym_reset_q <= east_rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!sym_reset_q) begin
+            sym_valid_q <= 1'b0;
+        end else begin
+            sym_valid_q <= ent_sym_valid && ent_sym_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sym_data_q <= ent_sym_data;
+    end
 
     ldec_recon u_recon (
         .clk           (clk),
@@ -654,9 +680,9 @@ module ldec_top (
         .ent_idx_valid (ent_idx_valid_q),
         .ent_idx_ready (ent_idx_ready),
         .ent_idx_data  (ent_idx_data),
-        .ent_sym_valid (ent_sym_valid),
         .ent_sym_ready (ent_sym_ready_q),
-        .ent_sym_data  (ent_sym_data)
+        .sym_valid     (sym_valid_q),
+        .sym_data      (sym_data_q)
     );
 
     assign ent_idx_valid = ent_idx_valid_q & east_rst_n;

@@ -1,0 +1,69 @@
+==========================================================
+Tenth pass: east symbol register at the top, full rebuild
+==========================================================
+
+This record covers the runs from commit 500fc61 on: the move of the
+entropy symbol input register from the reconstruction unit to the top, its
+proof and function runs, and the rebuild of every level from synthesis on
+a new build machine, whose build folder started empty.
+
+1. East symbol register
+=======================
+
+1.1 Cause
+---------
+
+Flat timing of the routed hierarchy missed on ``ent_sym_data`` into the
+unit in runs F3, F4 and F5 (-25.0, -23.3 and -8.7 ps at 0.926 ns), after
+three different fixes in the ECO stage and the top's clock tree (records
+``eighth_pass.rst`` and ``ninth_pass.rst``). The input may change from 0 ps
+to 65% of the period after the budget's reference register, whose clock
+path splits from the unit's at the root of the top's tree, so the 5% OCV
+applies to the whole of both clock paths. At FF the unit's input register
+was clocked 52.5 ps after the reference, so the path needed about 175 ps
+of hold delay at SS, and the same delay broke setup there. No clock offset
+and no minimum input delay met both (``ninth_pass.rst``, section 4).
+
+1.2 Change
+----------
+
+The symbol input register now stands at the top, beside the east pins
+(``sym_reset_q``, ``sym_valid_q`` and ``sym_data_q`` in ``ldec_top``). It
+takes a beat when ``ent_sym_valid`` meets the gated ``ent_sym_ready``, as
+the unit's own register did, and the unit takes the registered beat on its
+new inputs ``sym_valid`` and ``sym_data``, in the same cycle as before. The
+pins ``ent_sym_valid`` and ``ent_sym_data`` of the unit are gone; the
+top's ports are unchanged. The path from the top's pins now ends on a flop
+a few microns in, and the path into the unit has a whole cycle less the
+unit's 25% share (``doc/constraints.rst``, section 5). The unit loses 65
+flops and the top gains 66. The symbol-to-write latency stays 5 edges,
+since the register only changed sides.
+
+This is an RTL change after freeze, with the flat timing of runs F3 to F5
+as its reason. It changes the reconstruction unit's pins, constraints and
+sign-off configuration (``sym_valid`` and ``sym_data`` at 25%) and the
+unit's pin list in the floorplan script.
+
+1.3 Proof and function runs
+---------------------------
+
+=====  =========================================================  ===============================================
+Run    Command                                                    Result
+=====  =========================================================  ===============================================
+Q2     ``make equiv-east``: ``sby`` miter of the unit's east      proved (ABC ``pdr``, 1 s) from two cycles of
+       logic as at commit 500fc61 against the top's new           reset with every input free: ``index_pop``,
+       register and the new east logic                            both gated handshake outputs, ``symbol_valid``,
+                                                                  ``ent_idx_data`` while valid and
+                                                                  ``symbol_data`` while valid agree at every
+                                                                  cycle; the copy without the register's reset
+                                                                  and the copy that takes the ungated ready
+                                                                  both fail, as they must
+B12    ``signoff run signoff/ldec_top.toml --only design,bench``  14 of 14 and 10 of 10 items pass; tile_cycles
+                                                                  778,916, lane_macs 24, symbol_write_latency 5,
+                                                                  the figures of B10
+B13    ``signoff run signoff/ldec_recon.toml --only               2, 14 and 9 items pass
+       lock,design,bench``
+=====  =========================================================  ===============================================
+
+The proof's reference copy of the old module is kept beside it in
+``tests/equiv``; it is not part of the design.
