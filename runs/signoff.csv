@@ -38,35 +38,35 @@ ldec_recon,bench_symbol_write_latency,5
 ldec_recon,bench_tile_cycles,778916
 ldec_recon,bench_workload_end_ns,731146
 ldec_recon,bench_workload_start_ns,9868
-ldec_recon,cell_area_um2,5656.44
+ldec_recon,cell_area_um2,5700.74
 ldec_recon,core_area_um2,8869.42
 ldec_recon,die_area_um2,9317.76
 ldec_recon,excepted_endpoints,0
 ldec_recon,exceptions,4
-ldec_recon,hold_slack_ns,0.0057
+ldec_recon,hold_slack_ns,0.00746
 ldec_recon,period_ns,0.926
-ldec_recon,power_mw,5.53638
-ldec_recon,setup_slack_ns,0.025625
-ldec_recon,synth_cells,34151
-ldec_recon,timed_endpoints,20666
-ldec_recon,wire_length_um,235945
+ldec_recon,power_mw,5.41791
+ldec_recon,setup_slack_ns,0.053861
+ldec_recon,synth_cells,34135
+ldec_recon,timed_endpoints,20406
+ldec_recon,wire_length_um,237113
 ldec_recon_b0,bench_lane_macs,24
 ldec_recon_b0,bench_symbol_write_latency,5
 ldec_recon_b0,bench_tile_cycles,778916
 ldec_recon_b0,bench_workload_end_ns,731146
 ldec_recon_b0,bench_workload_start_ns,9868
-ldec_recon_b0,cell_area_um2,5656.44
+ldec_recon_b0,cell_area_um2,5700.74
 ldec_recon_b0,core_area_um2,8869.42
 ldec_recon_b0,die_area_um2,9317.76
 ldec_recon_b0,excepted_endpoints,0
 ldec_recon_b0,exceptions,4
-ldec_recon_b0,hold_slack_ns,0.0057
+ldec_recon_b0,hold_slack_ns,0.00746
 ldec_recon_b0,period_ns,0.893
-ldec_recon_b0,power_mw,5.73005
-ldec_recon_b0,setup_slack_ns,0.014075
-ldec_recon_b0,synth_cells,34151
-ldec_recon_b0,timed_endpoints,20666
-ldec_recon_b0,wire_length_um,235945
+ldec_recon_b0,power_mw,5.60735
+ldec_recon_b0,setup_slack_ns,0.042311
+ldec_recon_b0,synth_cells,34135
+ldec_recon_b0,timed_endpoints,20406
+ldec_recon_b0,wire_length_um,237113
 ldec_top,bench_lane_macs,24
 ldec_top,bench_symbol_write_latency,5
 ldec_top,bench_tile_cycles,778916

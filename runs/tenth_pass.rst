@@ -67,3 +67,46 @@ B13    ``signoff run signoff/ldec_recon.toml --only               2, 14 and 9 it
 
 The proof's reference copy of the old module is kept beside it in
 ``tests/equiv``; it is not part of the design.
+
+2. Partitions rebuilt (run R12)
+===============================
+
+The build machine was replaced, and its build folder started empty, so
+every level was built again from synthesis with the flow of commit
+e7562b0: the lane at 8 threads, the reconstruction unit at 6 threads,
+side by side (``make NUM_CORES=8 gds-ldec_lane abstract-ldec_lane`` and
+``make NUM_CORES=6 gds-ldec_recon abstract-ldec_recon``). The lane's RTL
+and flow did not change since run R4, and its ECO stage wrote a database
+whose checksum equals the one recorded for R4's lane in the last session
+(``c8368f5``), so the flow repeats exactly at a fixed thread count on
+another machine; its clock metrics and sign-off figures are R4's. The
+reconstruction unit is new: the east symbol register left it.
+
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+R12    lane         global      -8.0        -23.4       -0.7        0         \-     \-          \-
+R12    lane         final       +9.7        0           +7.9        \-        0      6,214       44,775
+R12    recon        global      +17.7       0           +9.0        0         \-     \-          \-
+R12    recon        final       +50.6       0           +7.5        \-        0      5,701       39,961
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
+The final rows are the ECO stage's own reading (both corners on its
+extraction); neither level had anything left to repair at 0.926 ns, and
+both rounds wrote their input through. The unit's setup slack rose from
++22.0 ps (R8) to +50.6 ps, as its worst paths had run from the east input
+register that it no longer holds.
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Result
+=====  ===========  =======  ===========================================================
+S13    recon (R12)  PASS     ``make NUM_CORES=3 signoff-ldec_recon``: 27 checks pass;
+                             setup +53.9 ps, hold +7.5 ps, static drop 0.20% (VDD),
+                             clock-pin slew 23.8 ps at TT, mutants 30/30 and 19/20,
+                             lines and branches 100%; then the project's scripts: scan
+                             PASS (1 chain, 4,987 flops), SLVT 22.98%, clock metrics
+S14    lane (R12)   PASS     ``make NUM_CORES=3 signoff-ldec_lane``: 28 checks pass;
+                             setup +9.7 ps, hold +7.9 ps, static drop 0.80% (VSS),
+                             mutants 30/30 and 19/20; scan PASS (6,411 flops), SLVT
+                             share and clock metrics as R4
+=====  ===========  =======  ===========================================================

@@ -61,6 +61,12 @@ driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5.0
 
 [[timing.port]]
+name       = ["sym_valid", "sym_data"]
+modes      = ["func"]
+input_pct  = [0, 25]                  # from the top's east symbol register
+driver     = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name       = ["rc_valid", "rc_mean", "rc_scale", "rc_lrp", "lat_space"]
 modes      = ["func"]
 input_pct  = [0, 40]                  # from the gather unit and latents-out stage
@@ -89,7 +95,7 @@ load_ff    = 5.0
 [[timing.port]]
 name       = ["rst_n"]
 modes      = ["func"]
-input_pct  = [0, 8]                   # gates rec_valid inside the unit
+input_pct  = [0, 8]                   # into the unit's reset register
 driver     = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
