@@ -89,7 +89,11 @@ period after a reference register whose clock path splits from the unit's
 at the root of the tree, so hold at FF needs the top's port hold buffer and
 the unit's own hold buffers (about 175 ps at SS), which then break setup
 at SS. No clock offset meets both. At 0.893 ns (F5b) the flat setup is
--30.9 ps (``runs/ninth_pass.rst``).
+-30.9 ps (``runs/ninth_pass.rst``). Commit e7562b0 moved the symbol input
+register to the top, beside the east pins, so that the inputs end on a
+flop there and the path into the unit has a whole cycle; the result stays
+fail until flat timing of the rebuilt hierarchy (run R12) shows it, which
+has not been run (``runs/tenth_pass.rst``).
 
 3. Second review
 ==================

@@ -437,6 +437,30 @@ CM5    flat (R11)   \-       ``make clock-metrics-flat``: lanes +2.9 to +5.2 ps 
                              top's own spread 94.6 ps
 =====  ===========  =======  ===========================================================
 
+1.13 East symbol register and rebuild on a new machine (R12)
+------------------------------------------------------------
+
+Commit e7562b0 moved the entropy symbol input register from the unit to the
+top, and the build machine was replaced, so every level was built again
+from synthesis (lane 8 threads, unit 6, top 8). The record
+``tenth_pass.rst`` gives the change, its proof, the stage figures and the
+top's ECO stop. R12b is the B0 rounds on R12's partitions.
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Result
+=====  ===========  =======  ===========================================================
+S13    recon (R12)  PASS     whole run, ``-j 3 --record``: setup +53.9 ps, hold +7.5 ps,
+                             static drop 0.20%; scan 4,987 flops, SLVT 22.98%
+S14    lane (R12)   PASS     whole run, ``-j 3 --record``: setup +9.7 ps, hold +7.9 ps,
+                             static drop 0.80%; the same database as R4's
+S15    recon (B0)   OPEN     R12b, whole run: 27 checks pass (setup +42.3 ps at 0.893
+                             ns, hold +7.5 ps); ``frozen`` stops as in S7 (tool row)
+S16    lane (B0)    PASS     R12b, whole run: setup +8.2 ps, hold +7.9 ps at 0.893 ns;
+                             frozen check, SLVT 12.69% and scan pass
+\-     top (R12)    \-       not signed off: global route -31.0 ps, detailed -15.4 ps
+                             before the ECO stage, whose first run stopped on GRT-0703
+=====  ===========  =======  ===========================================================
+
 2. Function runs
 ================
 
@@ -512,6 +536,16 @@ C8    55b9d86   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 fa
                 ``NUM_CORES=3``                                  R9's ECO stage; mutants pass at every level
 C9    b0bb59d   ``.ci/run`` in a fresh clone, empty ``HOME``,    21 passed, 0 failed in about 26 minutes; mutants
                 ``NUM_CORES=3``                                  pass at every level
+Q2    e7562b0   ``make equiv-east`` (``sby``)                    proved: the top's east symbol register and the
+                                                                 new east logic equal the unit's old east logic;
+                                                                 two bad copies fail
+B12   e7562b0   ``signoff run ... --only design,bench`` (top)    10 of 10 runs pass, tile_cycles 778,916,
+                                                                 symbol_write_latency 5
+B13   e7562b0   ``signoff run ... --only lock,design,bench``     9 of 9 (recon)
+V5    e7562b0   ``signoff run ... --only coverage,mutants``      lines and branches 100% (two exclusions);
+                (top)                                            mutants 30/30, 18/20 (survivors 95, 108)
+C10   68390af   ``.ci/run`` in a fresh clone, empty ``HOME``,    22 passed, 0 failed in about 21 minutes beside
+                ``NUM_CORES=3``                                  R12's top; the new proof among them
 ====  ========  ===============================================  =================================================
 
 A star marks sources that held the symbol writer's reset register before

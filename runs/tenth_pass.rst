@@ -63,6 +63,10 @@ B12    ``signoff run signoff/ldec_top.toml --only design,bench``  14 of 14 and 1
                                                                   the figures of B10
 B13    ``signoff run signoff/ldec_recon.toml --only               2, 14 and 9 items pass
        lock,design,bench``
+V5     ``signoff run signoff/ldec_top.toml --only                 lines 1,231 of 1,231 and branches 458 of 458
+       coverage,mutants -j 1``                                    (the two state-default exclusions); mutants
+                                                                  30 of 30 and 18 of 20, survivors 95 and 108
+                                                                  as before (section 3 of ``runs.rst``)
 =====  =========================================================  ===============================================
 
 The proof's reference copy of the old module is kept beside it in
@@ -110,3 +114,104 @@ S14    lane (R12)   PASS     ``make NUM_CORES=3 signoff-ldec_lane``: 28 checks p
                              mutants 30/30 and 19/20; scan PASS (6,411 flops), SLVT
                              share and clock metrics as R4
 =====  ===========  =======  ===========================================================
+
+3. B0 partitions (run R12b)
+===========================
+
+The B0 rounds ran on R12's partitions at 4 threads (lane) and 3 threads
+(unit), as ``make eco-b0-LEVEL``, and each result was signed off at
+0.893 ns with ``make signoff-b0-LEVEL`` (sign-off, then the frozen check,
+SLVT share and scan shift on the B0 database).
+
+=========================  ==================  ==================
+Figure                     lane                reconstruction unit
+=========================  ==================  ==================
+Setup before round 1       -23.3 ps (TNS       +39.0 ps
+                           -304.2 ps)
+Round 1                    88 threshold        written through
+                           swaps, 91 resized,
+                           2 moved, 16 nets
+                           rerouted
+Round 2                    1 resized           written through
+Added or moved, all        2 of 1,402 allowed  0 of 1,243 allowed
+rounds
+SLVT share                 12.69%              22.98%
+Sign-off                   S16: PASS, setup    S15: OPEN on the
+                           +8.2 ps, hold       ``tool:`` row of
+                           +7.9 ps, drop       ``frozen``; 27
+                           0.83%               checks pass, setup
+                                               +42.3 ps, hold
+                                               +7.5 ps
+Frozen check               PASS                PASS
+Scan shift                 PASS, 6,411 flops   PASS, 4,987 flops
+=========================  ==================  ==================
+
+The setup figures before and within the rounds are the rounds' own
+readings at 0.893 ns; the sign-off rows are ``signoff``'s. S15 first ran
+on a B0 configuration that lacked the budget of the unit's new
+``sym_valid`` and ``sym_data`` inputs, and its ``sdc`` check failed on
+those 65 ports; the configuration gained the budget (25%, as at A0) and
+S15 ran again in full. With no change in either round the unit's B0
+database is its A0 database, and signoff stops the ``frozen`` check with
+'frozen.start is the final layout itself', as in S7, S9c and S11a.
+
+4. Top of run R12
+=================
+
+R12's top was built from its floorplan on R12's partitions at 8 threads
+(``make NUM_CORES=8 gds-ldec_top``), with the flow of commit e7562b0.
+
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+Run    Level        Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)  Cells
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+R12    top          placement   -20.1       -394.3      \-          \-        \-     5,168       30,251
+R12    top          clock tree  +1.7        0           +0.7        \-        \-     \-          57,364
+R12    top          global      -31.0       -5,651.7    -2.5        0         \-     \-          58,680
+R12    top          detailed    -15.4       -242.6      -13.8       \-        0      \-          \-
+=====  ===========  ==========  ==========  ==========  ==========  ========  =====  ==========  ========
+
+The detailed row is the ECO stage's reading at the start of its setup
+repair, after its electrical repair and clock edits (both corners on its
+extraction of route.odb).
+
+4.1 The gather unit's store path
+--------------------------------
+
+At placement (ideal clocks) and at global route the worst path runs from
+``u_gather/product_shift_q`` into the channel store
+(``u_gather/g_kind[*].g_pair[*].value_q``): the shift amount drives the
+arithmetic shift of the product, the saturation test of its upper bits
+and the 16-bit select, whose result fans out to 24 store groups. Its data
+path is about 826 ps at SS on global-route parasitics. At R9's placement
+the worst slack was +13.0 ps; at R12's it is -20.1 ps on this path. The
+gather unit's RTL did not change; synthesis and placement of the top did,
+since the top gained the east symbol register and the unit's pins moved.
+At global route 430 of the 477 failing endpoints were in the gather unit,
+and the product gate's branch arrived 25 ps after the store gates' instead
+of 15 ps before them as at the clock tree, which the top's tree script
+balances at placement only. Detailed routing took the miss to -15.4 ps
+on 134 endpoints. No change was made for this path in this run.
+
+4.2 ECO stage stopped by GRT-0703
+---------------------------------
+
+The first run of the ECO stage on R12's route stopped in its setup repair:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 657 GRT-0703
+
+The global router raises GRT-0703 when it merges the routes of the two
+nets of a removed buffer and finds no route segment at the buffer's pin.
+By then the round had added 37 repeaters on long or slow nets, split
+three clock leaves and inserted 14 buffers in its electrical repair, and
+none of those new nets has a global route until the round is routed at
+its end, so the first buffer removal next to one of them stops the run.
+R11's rounds had not removed such a buffer. The stage's setup repair now
+runs without buffer removal (commit of this record); the resizer then
+met setup with 54 cells resized (53 of them threshold swaps) and hold
+with 319 buffers, and the round went on to route. The partitions' ECO
+stages removed no buffer in their repair at R12 (the lane's resized
+three cells by threshold), and the lane's stage is run again with the new
+script to show that it writes the same database.

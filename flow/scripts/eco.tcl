@@ -654,7 +654,12 @@ sta::delays_invalid
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent 1 -max_utilization 80
+# No buffer removal: the nets that this round has made so far (repeaters,
+# leaf splits, electrical repair) have no global route until the round is
+# routed, and removing a buffer merges the routes of its two nets, which
+# stopped the top's round with GRT-0703 (no segment at the buffer's pin)
+repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent 1 -max_utilization 80 \
+    -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 1 -max_utilization 80
 global_connect
 

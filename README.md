@@ -11,72 +11,71 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
 ![ldec_top after routing and ECO (run R11)](runs/ldec_top_route.png)
 
-**Status: every check of every level's A0 sign-off passes; flat timing
-misses one partition edge.** The design is built at `LANE_CIN = 6` (24
-MACs a lane). Sign-off run S5 gives **SIGNOFF PASS** for both partitions:
-`ldec_lane` (run R4: setup +9.7 ps, hold +7.9 ps, static drop 0.80%) and
-`ldec_recon`, rebuilt in run R8 on the new index output of commit 2d1bf91
-(setup +25.6 ps, hold +5.7 ps, static drop 0.25%). The top's sign-off S11,
-on run R11, passes every check (setup +2.1 ps, hold +3.5 ps, static drop
-0.78%, DRC, LVS, routing, clocks, gate-level runs, crossings, function
-checks). Its verdict read SIGNOFF FAIL only because two pending rows for
-the misses of S10 no longer named a failure; they were removed, and run
-S12 repeats the whole sign-off without them (`runs/runs.rst`). R11 is the
-top's route of run R9 through the ECO stage of commit d14ef06, which
-takes delay stages off late partition clock branches, swaps a clock gate
-whose enable misses to a faster threshold voltage and gives short slow
-nets a stronger driver (`runs/ninth_pass.rst`). Flat timing of the routed
-hierarchy (run F5) misses one partition edge: the entropy symbol inputs
-into the unit, by 8.7 ps (23.3 ps on R10), because the input's budget
-and the clock OCV between the budget's reference and the unit leave it no
-window at both corners. At 0.893 ns (B0) the lane is SIGNOFF PASS (run B1); the
-reconstruction unit needs no change there (setup +14.1 ps) and is OPEN on
+**Status: the partitions are SIGNOFF PASS on the current RTL; the top is
+being rebuilt on it and is not signed off.** The design is built at
+`LANE_CIN = 6` (24 MACs a lane). Commit e7562b0 moved the entropy symbol
+input register from the reconstruction unit to the top, beside the east
+pins, because flat timing of the routed hierarchy had missed on that input
+in runs F3 to F5 (-8.7 ps at best); the unit now takes the registered beat
+on `sym_valid` and `sym_data`, in the same cycle as before (proof Q2,
+`make equiv-east`; latency 5). Every level was then built again from
+synthesis on a new build machine (run R12, `runs/tenth_pass.rst`):
+`ldec_lane` repeats run R4 exactly and is **SIGNOFF PASS** (S14: setup
++9.7 ps, hold +7.9 ps, static drop 0.80%), and `ldec_recon` is **SIGNOFF
+PASS** (S13: setup +53.9 ps, hold +7.5 ps, static drop 0.20%). The top of
+R12 has reached its ECO stage; it has no sign-off yet, and flat timing of
+the new hierarchy has not been run. The top's last sign-off, S11 on run
+R11 (every check passed, setup +2.1 ps, hold +3.5 ps), was on the RTL of
+commit 500fc61, before the register moved, and its database was lost with
+the old build machine, so it no longer describes this commit. At 0.893 ns
+(B0) the lane is SIGNOFF PASS (S16: setup +8.2 ps, hold +7.9 ps); the
+reconstruction unit needs no change there (setup +42.3 ps) and is OPEN on
 one `tool:` row, since signoff will not compare a database with itself
-(run B2; tried again with signoff 1.6d in S7, S9c and S11a, same stop).
-The top has no B0 database yet.
+(S15; also B2, S7, S9c, S11a). The top has no B0 database yet.
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
-for the three paths that run R3 named: `ent_idx_ready` now reaches four
-flops in the reconstruction unit, `rec_valid` leaves the unit without the
-`rst_n` gate, and the symbol writer has its own reset register
-(`runs/rtl_after_freeze_s5.rst`).
+for the three paths that run R3 named, and the symbol writer gained its own
+reset register (`runs/rtl_after_freeze_s5.rst`). Commit 2d1bf91 left
+`ent_idx_ready` one gate before one flop (run R8), and commit e7562b0 moved
+the entropy symbol input register to the top for the flat-timing miss of
+runs F3 to F5 (`runs/tenth_pass.rst`).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with the latest
-measurements at `LANE_CIN = 6`, from the runs named in `runs/runs.rst`:
-the lane is R4 (RTL of commit ada3ce7, flow of 3a9798a), the
-reconstruction unit R8 (RTL of commit 2d1bf91, flow of c035832, which
-builds the same lane). Timing is sign-off's figure unless the flow is
-named; both use extracted parasitics, propagated clocks, 5% OCV and the
-SRAMs' 10% derate. The top's rows come from sign-off S11 on run R11 (R9's
-route, commit 55b9d86, through the ECO stage of commit d14ef06), with R4's
-lane and R8's unit, unless another run is named.
+measurements at `LANE_CIN = 6`, from the runs named in `runs/runs.rst` and
+`runs/tenth_pass.rst`. The partitions are run R12 (RTL and flow of commit
+e7562b0; the lane's database is the same as run R4's). Timing is
+sign-off's figure unless the flow is named; both use extracted parasitics,
+propagated clocks, 5% OCV and the SRAMs' 10% derate. The top's rows marked
+R11 come from sign-off S11 on run R11, on the RTL of commit 500fc61 before
+the east symbol register moved; R12's top has no sign-off yet, so the
+design at this commit is not signed off on any of them.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Tile cycles at 32 MACs a lane | at most 640,000 | 584,187 (778,916 at 24 MACs) | S5, bench workload run |
-| Symbol-to-write latency | at most 9 cycles | 5 | S5, every bench run |
-| Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S5 (R4 database) |
-| Reconstruction unit setup and hold | met | +25.6 ps, +5.7 ps; SIGNOFF PASS | S5 (R8) |
-| Partitions at 0.893 ns (B0) | met | lane SIGNOFF PASS; recon setup +14.1 ps, hold +5.7 ps, OPEN on a `tool:` row | B1, B2 |
-| Top setup and hold | met | setup +2.1 ps at SS, hold +3.5 ps at FF; R10 before: -8.5 ps, +0.9 ps | S11 (R11), S10 (R10) |
-| Top slew | at most 320 ps | 0 pins over, worst 319.9 ps at SS (2 over on R10) | S11 (R11), S10 (R10) |
-| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | setup -8.7 ps (slow, `ent_sym_data` into the unit), hold +3.5 ps (fast); -30.9 ps setup at 0.893 ns | F5, F5b (R11), `runs/flat_timing_*.rpt` |
-| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.7%, 22.9%, 11.08% | R4, R8, R11, `make metrics-final` |
-| Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R4, S5 |
-| Reconstruction unit utilization | 58% | 58.0% placed, 64.3% routed; 9,318 um2 against 9,400 | R8, S5 |
+| Tile cycles at 32 MACs a lane | at most 640,000 | 584,187 (778,916 at 24 MACs) | S5 (32 MACs); B12, S13, S14 (24 MACs) |
+| Symbol-to-write latency | at most 9 cycles | 5 | B12, S13, S14, every bench run |
+| Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S14 (R12) |
+| Reconstruction unit setup and hold | met | +53.9 ps, +7.5 ps; SIGNOFF PASS | S13 (R12) |
+| Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.9 ps, SIGNOFF PASS; recon +42.3 ps, +7.5 ps, OPEN on a `tool:` row | S16, S15 (R12b) |
+| Top setup and hold | met | not signed off at this commit (R12 in its ECO stage); R11: setup +2.1 ps at SS, hold +3.5 ps at FF | S11 (R11) |
+| Top slew | at most 320 ps | not signed off at this commit; R11: 0 pins over, worst 319.9 ps at SS | S11 (R11) |
+| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | not run on R12; R11: setup -8.7 ps (slow, `ent_sym_data` into the unit), the path that the east symbol register removes | F5 (R11), `runs/flat_timing_*.rpt` |
+| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.98%; top 11.08% on R11 | S14, S13 (`make metrics-final`), R11 |
+| Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R12, S14 |
+| Reconstruction unit utilization | 58% | 58.9% placed, 64.8% routed; 9,318 um2 against 9,400 | R12, S13 |
 | Top outline | 2.5:1 | 705.0 x 282.1 um (2.5:1) | R3 |
-| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 37,100, 34,364, 29,762 | R4, R8 placement |
-| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S5, S11 (top) |
-| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S5 (partitions), S11 (top) |
-| Scan chains shift | every chain | lane 6,411 flops, recon 5,052, top 36,780 over 7 chains | R4, R8, SC5 (R11), `make scan-check` |
-| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.7 ps mean, 88.7 ps spread; recon 288.1, 48.4; top registers 579.5, 94.6 flat; lanes +2.9 to +5.2 ps and unit -13.3 ps against the top's mean | R4, R8, CM5 (R11), `runs/clock_metrics_*.rpt` |
-| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 24.4 ps, top 43.8 ps | S5, S11 (R11) |
-| Static IR drop, DRC, LVS (recon) | 1%, clean | 0.25%; pass | S5 |
-| Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S5 |
-| Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% VDD, 0.78% VSS with the committed bumps; DRC (412 of 2,059 windows), LVS and routing pass | S11 (R11) |
+| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 37,100, 34,560, 30,251 | R12 placement |
+| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S13, S14, V5 |
+| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S14, S13, V5 |
+| Scan chains shift | every chain | lane 6,411 flops, recon 4,987; top not run on R12 (36,780 over 7 chains on R11) | S14, S13, SC5 (R11), `make scan-check` |
+| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.7 ps mean, 88.7 ps spread; recon 285.4, 43.6; top on R11: registers 579.5, 94.6 flat, lanes +2.9 to +5.2 ps and unit -13.3 ps against the top's mean | S14, S13, CM5 (R11), `runs/clock_metrics_*.rpt` |
+| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 23.8 ps; top 43.8 ps on R11 | S14, S13, S11 (R11) |
+| Static IR drop, DRC, LVS (recon) | 1%, clean | 0.20%; pass | S13 |
+| Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S14 |
+| Static IR drop, DRC, LVS (top) | 2%, clean | R11: 0.76% VDD, 0.78% VSS with the committed bumps; DRC (412 of 2,059 windows), LVS and routing pass | S11 (R11) |
 
 ## Tools
 
@@ -125,32 +124,33 @@ rerun when the content of their inputs changes.
 
 ## Open items
 
-From runs R9 to R11 and sign-offs S8 to S11 (`runs/seventh_pass.rst`,
-`runs/eighth_pass.rst`, `runs/ninth_pass.rst`):
+From runs R11 and R12 and sign-offs S11 to S16 (`runs/ninth_pass.rst`,
+`runs/tenth_pass.rst`):
 
-- Flat timing (F5, on R11) misses the entropy symbol inputs into the unit
-  by 8.7 ps at 0.926 ns, with 4.8 ps of hold left at FF on the same
-  inputs, so the design is not closed on that item. The input may change
-  from 0 to 65% of the period after a reference register whose clock path
-  splits from the unit's at the root of the tree, so hold at FF needs the
-  top's and the unit's hold buffers (about 175 ps at SS), which then break
-  setup at SS. No clock offset, and no smaller hold padding, meets both.
-  Attempts: the unit's east budget raised by 20 ps for the top's clock
-  offset (commit 3408d2f), and R11's partition clock offsets (23.3 to
-  8.7 ps). The next attempt is a register stage for the entropy symbol
-  inputs at the top beside their pins (one cycle of the 4 cycles of
-  latency left), an RTL change that needs the top to be built again.
-- The top's own registers spread over 94.6 ps at SS (flat clock metrics,
-  R11) against the aim of 60 ps; this was not worked on after R3's tree.
-- The top's margins are thin: setup +2.1 ps at SS, hold +3.5 ps at FF and
-  a worst slew of 319.9 ps against 320 ps (S11).
+- The top at this commit is not signed off. Run R12 rebuilt it on the
+  current RTL; its global route read setup -31.0 ps (TNS -5,652 ps, 430
+  endpoints in the gather unit, from `product_shift_q` into the channel
+  store, a path that misses by 20.1 ps already at placement with ideal
+  clocks), and its detailed route read -15.4 ps on 134 endpoints at the
+  start of the ECO stage. The ECO stage's first attempt stopped with
+  GRT-0703 when setup repair removed a buffer next to a net that the round
+  had just made; the stage now repairs without buffer removal, and its
+  run has not finished. Sign-off, scan shift, clock metrics and flat
+  timing of the R12 top follow it.
+- Flat timing of the new hierarchy has not been run. On R11 it missed the
+  entropy symbol inputs into the unit by 8.7 ps; the east symbol register
+  of commit e7562b0 gives that path a whole cycle, which is not yet shown
+  by a run.
+- The top's own registers spread over 94.6 ps at SS on R11 (flat clock
+  metrics) against the aim of 60 ps; this was not worked on after R3's
+  tree.
 - The ECO stage's resizer stopped with RSZ-0074 on a scratch copy of the
   reconstruction unit at 780 ps (deep setup repair); it has not occurred
   at any level's own period and is not handled.
 - B0: the top has no B0 database, and flat timing of the B0 hierarchy is
-  not run (F5b reads the A0 hierarchy at 0.893 ns: setup -30.9 ps). The
-  reconstruction unit's B0 sign-off is OPEN on a `tool:` row
+  not run. The reconstruction unit's B0 sign-off is OPEN on a `tool:` row
   (`signoff/pending`): with no change in either round, signoff refuses to
   compare the B0 database with the A0 one, and `scripts/frozen_check.tcl`
   stands in.
+- `make handoff` and release 1.0 wait for the top's A0 and B0 sign-off.
 - Mutants that survive are listed in `runs/runs.rst`, section 3.
