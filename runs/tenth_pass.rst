@@ -213,5 +213,7 @@ runs without buffer removal (commit of this record); the resizer then
 met setup with 54 cells resized (53 of them threshold swaps) and hold
 with 319 buffers, and the round went on to route. The partitions' ECO
 stages removed no buffer in their repair at R12 (the lane's resized
-three cells by threshold), and the lane's stage is run again with the new
-script to show that it writes the same database.
+three cells by threshold). Run again with the new script, both
+partitions' ECO stages wrote the same databases as before (checksums
+``c8368f5`` for the lane, ``9a70611`` for the unit), so their finish,
+views and sign-offs S13 to S16 stand.
