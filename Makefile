@@ -261,7 +261,8 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: gds-% abstract-%
 	exit $$rc
 
 # ----------------------------------------------------------------------------
-# Layout pictures for runs/ (small copies of each placed level's picture)
+# Layout pictures for runs/ (small copies of each level's placed and final
+# pictures, which the place and finish stages draw)
 # ----------------------------------------------------------------------------
 
 .PHONY: pictures
@@ -269,6 +270,9 @@ pictures:
 	convert $(BUILD)/ldec_lane/ldec_lane.png -resize 500x -colors 64 runs/ldec_lane_place.png
 	convert $(BUILD)/ldec_recon/ldec_recon.png -resize x400 -colors 64 runs/ldec_recon_place.png
 	convert $(BUILD)/ldec_top/ldec_top.png -resize 800x -colors 32 runs/ldec_top_place.png
+	convert $(BUILD)/ldec_lane/ldec_lane_final.png -resize 500x -colors 64 runs/ldec_lane_route.png
+	convert $(BUILD)/ldec_recon/ldec_recon_final.png -resize x400 -colors 64 runs/ldec_recon_route.png
+	convert $(BUILD)/ldec_top/ldec_top_final.png -resize 800x -colors 32 runs/ldec_top_route.png
 
 # ----------------------------------------------------------------------------
 # Verification
