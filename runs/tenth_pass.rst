@@ -217,3 +217,27 @@ three cells by threshold). Run again with the new script, both
 partitions' ECO stages wrote the same databases as before (checksums
 ``c8368f5`` for the lane, ``9a70611`` for the unit), so their finish,
 views and sign-offs S13 to S16 stand.
+
+4.3 ECO rounds
+--------------
+
+=================================  ===========  ===========
+Figure (ECO stage's reading)       before       round 1
+=================================  ===========  ===========
+Setup, SS                          -15.4 ps     -5.9 ps
+Hold, SS                           -2.4 ps      +10.7 ps
+Hold, FF                           -10.5 ps     +2.5 ps
+Slew violations                    83           6
+Clock pins over the slew target    25           12
+Router violations                  0            0
+Cells added, resized, removed      \-           373, 96, 4
+Share of instances touched         \-           0.81% (budget 3%)
+Routing                            \-           full, from the guides
+Run time                           \-           80 minutes
+=================================  ===========  ===========
+
+Round 1 took four delay stages off late partition branches, split three
+clock leaves and 37 slow nets, resized 54 cells for setup (53 threshold
+swaps) and added 319 hold buffers. Its worst setup path is still the
+gather unit's store path (``product_shift_q[1]`` into
+``g_kind[2].g_pair[6].value_q[6]``, -5.9 ps).
