@@ -221,23 +221,33 @@ views and sign-offs S13 to S16 stand.
 4.3 ECO rounds
 --------------
 
-=================================  ===========  ===========
-Figure (ECO stage's reading)       before       round 1
-=================================  ===========  ===========
-Setup, SS                          -15.4 ps     -5.9 ps
-Hold, SS                           -2.4 ps      +10.7 ps
-Hold, FF                           -10.5 ps     +2.5 ps
-Slew violations                    83           6
-Clock pins over the slew target    25           12
-Router violations                  0            0
-Cells added, resized, removed      \-           373, 96, 4
-Share of instances touched         \-           0.81% (budget 3%)
-Routing                            \-           full, from the guides
-Run time                           \-           80 minutes
-=================================  ===========  ===========
+=================================  ===========  ===========  ===========
+Figure (ECO stage's reading)       before       round 1      round 2
+=================================  ===========  ===========  ===========
+Setup, SS                          -15.4 ps     -5.9 ps      +8.4 ps
+Hold, SS                           -2.4 ps      +10.7 ps     +10.6 ps
+Hold, FF                           -10.5 ps     +2.5 ps      +8.0 ps
+Slew violations                    83           6            1
+Clock pins over the slew target    25           12           12
+Router violations                  0            0            0
+Cells added, resized, removed      \-           373, 96, 4   55, 2, 1
+Share of instances touched         \-           0.81%        0.10%
+Routing                            \-           full, from   incremental,
+                                                the guides   117 nets
+Run time                           \-           80 minutes   44 minutes
+=================================  ===========  ===========  ===========
+
+The clock-pin slew target of the stage is read at SS (64.3 ps on 12 pins
+after both rounds); sign-off's limit of 60 ps is at TT, which the top's
+sign-off has not yet measured on R12.
 
 Round 1 took four delay stages off late partition branches, split three
 clock leaves and 37 slow nets, resized 54 cells for setup (53 threshold
 swaps) and added 319 hold buffers. Its worst setup path is still the
 gather unit's store path (``product_shift_q[1]`` into
-``g_kind[2].g_pair[6].value_q[6]``, -5.9 ps).
+``g_kind[2].g_pair[6].value_q[6]``, -5.9 ps). Round 2 took one more delay
+stage off lane 0's branch, split six nets, swapped two cells' threshold
+and added 41 hold buffers, and its routed reading met setup (+8.4 ps) and
+hold (+8.0 ps at FF) with one slew miss left at the stage's margin. The
+flow's final report of the finished database reads the same slacks. These
+are the flow's figures; sign-off of R12's top has not been run.
