@@ -61,7 +61,7 @@ DR-11  minor     The hyperprior buffer holds one tile; an early   ``hyp_ready`` 
                  next-tile beat overwrites rows still read.       convolution block has read the hyperprior.       hyperprior source.
 DR-12  minor     A decoder that needs 15 indices of lookahead     Symbol ``k`` may come any time after index       Bench: slowest and fastest entropy returns.      pass (B2)
                  never finishes the last tile.                    ``k``; the decoder never waits for ``k+1``.
-DR-13  minor     The entropy pin-to-flop time is 296 ps at 1.08   Figures restated; partition clock pins           Flat timing over the routed levels at both       fail (F5) [3]
+DR-13  minor     The entropy pin-to-flop time is 296 ps at 1.08   Figures restated; partition clock pins           Flat timing over the routed levels at both       fail (F6) [3]
                  GHz and 285 ps at 1.12 GHz, before the           advanced by their views' insertion delay.        clock rates.
                  partition's own clock latency.
 DR-14  minor     North ports cannot cross the lanes on M6,        North pins on M7.                                Floorplan check in CI (pin sides and layers).    pass (P4)
@@ -91,9 +91,11 @@ the unit's own hold buffers (about 175 ps at SS), which then break setup
 at SS. No clock offset meets both. At 0.893 ns (F5b) the flat setup is
 -30.9 ps (``runs/ninth_pass.rst``). Commit e7562b0 moved the symbol input
 register to the top, beside the east pins, so that the inputs end on a
-flop there and the path into the unit has a whole cycle; the result stays
-fail until flat timing of the rebuilt hierarchy (run R12) shows it, which
-has not been run (``runs/tenth_pass.rst``).
+flop there and the path into the unit has a whole cycle. Flat timing of
+the rebuilt hierarchy (F6, run R12) meets the symbol inputs and misses the
+other entropy input, ``ent_idx_ready`` into the unit's index sent flag, by
+4.8 ps at 0.926 ns (-31.2 ps of setup at 0.893 ns, F6b), so the result
+stays fail (``runs/tenth_pass.rst``).
 
 3. Second review
 ==================

@@ -458,7 +458,12 @@ S15    recon (B0)   OPEN     R12b, whole run: 27 checks pass (setup +42.3 ps at 
 S16    lane (B0)    PASS     R12b, whole run: setup +8.2 ps, hold +7.9 ps at 0.893 ns;
                              frozen check, SLVT 12.69% and scan pass
 \-     top (R12)    \-       not signed off: global route -31.0 ps, detailed -15.4 ps
-                             before the ECO stage, whose first run stopped on GRT-0703
+                             before the ECO stage, whose first run stopped on GRT-0703;
+                             after its two rounds the flow reads +8.4 ps, hold +8.0 ps
+SC6    top (R12)    PASS     ``make scan-check-ldec_top``: 7 chains, 36,781 flops
+F6     flat (R12)   FAIL     0.926 ns: setup -4.8 ps, one path, ``ent_idx_ready`` into
+                             the unit; hold +7.5 ps; every other edge met
+F6b    flat (R12)   FAIL     0.893 ns: setup -31.2 ps, into the unit -16.3 ps
 =====  ===========  =======  ===========================================================
 
 2. Function runs

@@ -251,3 +251,37 @@ and added 41 hold buffers, and its routed reading met setup (+8.4 ps) and
 hold (+8.0 ps at FF) with one slew miss left at the stage's margin. The
 flow's final report of the finished database reads the same slacks. These
 are the flow's figures; sign-off of R12's top has not been run.
+
+5. Own checks on R12's top
+==========================
+
+=========================================  =================================
+Run                                        Result
+=========================================  =================================
+``make metrics-final-ldec_top``            SLVT 11.09% (4,270 of 38,512
+                                           cells), PASS
+SC6, ``make scan-check-ldec_top``          PASS, 7 chains, 36,781 flops (the
+                                           66 new top flops in, the unit's
+                                           65 out)
+F6, ``make flat-timing``                   setup -4.8 ps (func, slow), one
+                                           path: ``ent_idx_ready`` into the
+                                           unit's ``index_sent_q``; hold
+                                           +7.5 ps (fast); every other edge
+                                           met
+F6b, ``make flat-timing CLK_PERIOD=893``   setup -31.2 ps (into the lanes),
+                                           -16.3 ps into the unit, hold
+                                           +7.5 ps; the start of the top's
+                                           B0 rounds
+=========================================  =================================
+
+The symbol inputs no longer limit the unit's edge: they end on the top's
+east symbol register, and the path into the unit from it has a cycle. The
+miss that remains at 0.926 ns is the other entropy input,
+``ent_idx_ready``, which still runs from the top's pin through the unit's
+pin to the unit's index sent flag through one AND gate. It has the same
+window as the symbol inputs had (the budget's 35% with the OCV of the
+whole tree on both clock paths), and it had been hidden behind them: on
+R11 the unit's worst edge path was the symbol data at -8.7 ps. The same
+fix applies, a flop for the index handshake beside the east pins at the
+top, which needs the top built again; it was not made in this session.
+Sign-off of R12's top, its clock metrics and its B0 rounds were not run.

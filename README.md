@@ -23,8 +23,10 @@ synthesis on a new build machine (run R12, `runs/tenth_pass.rst`):
 `ldec_lane` repeats run R4 exactly and is **SIGNOFF PASS** (S14: setup
 +9.7 ps, hold +7.9 ps, static drop 0.80%), and `ldec_recon` is **SIGNOFF
 PASS** (S13: setup +53.9 ps, hold +7.5 ps, static drop 0.20%). The top of
-R12 has reached its ECO stage; it has no sign-off yet, and flat timing of
-the new hierarchy has not been run. The top's last sign-off, S11 on run
+R12 is routed through its ECO rounds (the flow's final report: setup
++8.4 ps at SS, hold +8.0 ps at FF) but has no sign-off yet. Flat timing of
+the new hierarchy (F6) misses one path at 0.926 ns: `ent_idx_ready` into
+the unit, by 4.8 ps. The top's last sign-off, S11 on run
 R11 (every check passed, setup +2.1 ps, hold +3.5 ps), was on the RTL of
 commit 500fc61, before the register moved, and its database was lost with
 the old build machine, so it no longer describes this commit. At 0.893 ns
@@ -60,17 +62,17 @@ design at this commit is not signed off on any of them.
 | Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S14 (R12) |
 | Reconstruction unit setup and hold | met | +53.9 ps, +7.5 ps; SIGNOFF PASS | S13 (R12) |
 | Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.9 ps, SIGNOFF PASS; recon +42.3 ps, +7.5 ps, OPEN on a `tool:` row | S16, S15 (R12b) |
-| Top setup and hold | met | not signed off at this commit (R12 in its ECO stage); R11: setup +2.1 ps at SS, hold +3.5 ps at FF | S11 (R11) |
+| Top setup and hold | met | not signed off at this commit; R12's flow final report: setup +8.4 ps at SS, hold +8.0 ps at FF; R11: +2.1 ps, +3.5 ps (sign-off) | R12 final report, S11 (R11) |
 | Top slew | at most 320 ps | not signed off at this commit; R11: 0 pins over, worst 319.9 ps at SS | S11 (R11) |
-| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | not run on R12; R11: setup -8.7 ps (slow, `ent_sym_data` into the unit), the path that the east symbol register removes | F5 (R11), `runs/flat_timing_*.rpt` |
-| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.98%; top 11.08% on R11 | S14, S13 (`make metrics-final`), R11 |
+| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | setup -4.8 ps (slow, `ent_idx_ready` into the unit), hold +7.5 ps (fast); -31.2 ps setup at 0.893 ns; R11: -8.7 ps on `ent_sym_data` | F6, F6b (R12), F5 (R11), `runs/flat_timing_*.rpt` |
+| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.98%, 11.09% | S14, S13, R12 (`make metrics-final`) |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R12, S14 |
 | Reconstruction unit utilization | 58% | 58.9% placed, 64.8% routed; 9,318 um2 against 9,400 | R12, S13 |
 | Top outline | 2.5:1 | 705.0 x 282.1 um (2.5:1) | R3 |
 | Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 37,100, 34,560, 30,251 | R12 placement |
 | Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S13, S14, V5 |
 | Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S14, S13, V5 |
-| Scan chains shift | every chain | lane 6,411 flops, recon 4,987; top not run on R12 (36,780 over 7 chains on R11) | S14, S13, SC5 (R11), `make scan-check` |
+| Scan chains shift | every chain | lane 6,411 flops, recon 4,987, top 36,781 over 7 chains | S14, S13, SC6 (R12), `make scan-check` |
 | Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.7 ps mean, 88.7 ps spread; recon 285.4, 43.6; top on R11: registers 579.5, 94.6 flat, lanes +2.9 to +5.2 ps and unit -13.3 ps against the top's mean | S14, S13, CM5 (R11), `runs/clock_metrics_*.rpt` |
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 23.8 ps; top 43.8 ps on R11 | S14, S13, S11 (R11) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.20%; pass | S13 |
@@ -128,19 +130,21 @@ From runs R11 and R12 and sign-offs S11 to S16 (`runs/ninth_pass.rst`,
 `runs/tenth_pass.rst`):
 
 - The top at this commit is not signed off. Run R12 rebuilt it on the
-  current RTL; its global route read setup -31.0 ps (TNS -5,652 ps, 430
-  endpoints in the gather unit, from `product_shift_q` into the channel
-  store, a path that misses by 20.1 ps already at placement with ideal
-  clocks), and its detailed route read -15.4 ps on 134 endpoints at the
-  start of the ECO stage. The ECO stage's first attempt stopped with
-  GRT-0703 when setup repair removed a buffer next to a net that the round
-  had just made; the stage now repairs without buffer removal, and its
-  run has not finished. Sign-off, scan shift, clock metrics and flat
-  timing of the R12 top follow it.
-- Flat timing of the new hierarchy has not been run. On R11 it missed the
-  entropy symbol inputs into the unit by 8.7 ps; the east symbol register
-  of commit e7562b0 gives that path a whole cycle, which is not yet shown
-  by a run.
+  current RTL; its global route read setup -31.0 ps (430 endpoints in the
+  gather unit, from `product_shift_q` into the channel store, a path that
+  misses by 20.1 ps already at placement with ideal clocks). The ECO
+  stage's first run stopped with GRT-0703 when setup repair removed a
+  buffer next to a net that the round had just made; the stage now
+  repairs without buffer removal, and its two rounds took the top to
+  setup +8.4 ps and hold +8.0 ps at FF (the flow's final report). Sign-off
+  of the R12 top and its clock metrics have not been run.
+- Flat timing (F6, on R12) misses `ent_idx_ready` into the unit by 4.8 ps
+  at 0.926 ns, so the design is not closed on that item. The east symbol
+  register removed the symbol inputs' miss; `ent_idx_ready` has the same
+  window (the budget's 35% with whole-tree OCV) and still reaches the
+  unit's index sent flag from the pin. The next attempt is a flop for the
+  index handshake at the top beside the east pins, which needs the top
+  built again. At 0.893 ns (F6b) flat setup is -31.2 ps.
 - The top's own registers spread over 94.6 ps at SS on R11 (flat clock
   metrics) against the aim of 60 ps; this was not worked on after R3's
   tree.
