@@ -9,7 +9,7 @@ talks to the entropy decoder and reconstructs each latent, and the top
 (`ldec_top`) holds the 12 buffer SRAMs, the sequencer and the register port.
 The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
-![ldec_top after routing and ECO (run R11)](runs/ldec_top_route.png)
+![ldec_top after routing and ECO (run R12)](runs/ldec_top_route.png)
 
 **Status: the partitions are SIGNOFF PASS on the current RTL; the top is
 being rebuilt on it and is not signed off.** The design is built at
