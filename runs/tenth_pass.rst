@@ -285,3 +285,40 @@ R11 the unit's worst edge path was the symbol data at -8.7 ps. The same
 fix applies, a flop for the index handshake beside the east pins at the
 top, which needs the top built again; it was not made in this session.
 Sign-off of R12's top, its clock metrics and its B0 rounds were not run.
+
+7. Sign-off S17 of R12's top
+============================
+
+``signoff run signoff/ldec_top.toml -j 12 --record`` on R12's final
+database started once the GDS was written. At the time of this record
+every check that had ended passed but one, and the routing check had not
+ended:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 4597 s
+           fail slew/func/SS: 1 pins over; worst u_broadcast/_4956_/Y 0.32 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_broadcast/_4956_/Y 0.32 ns (at most 0.32)
+
+=================================  ==========================================
+Check                              S17 (R12)
+=================================  ==========================================
+Setup, SS                          met: worst +7.1 ps (``timing/func/SS``)
+Hold, FF                           met: worst +7.5 ps
+Slew                               1 pin over at SS, ``u_broadcast/_4956_/Y``
+                                   at 0.32 ns (limit 0.32 ns); listed in
+                                   ``signoff/pending``
+Static drop                        5.35 mV VDD, 5.18 mV VSS (0.76%, 0.74% of
+                                   0.7 V; limit 2%)
+Passed                             lock, size, design, structure, equiv,
+                                   bench, coverage, gatesim, crossings, rtl,
+                                   mutants, grid, LVS, power, DRC, macros,
+                                   placement, IR, parasitics, corners,
+                                   slack, clocks, constrained, exceptions,
+                                   sdc
+Not ended at this record           routing, and the verdict
+=================================  ==========================================
+
+The slack figures are read from sign-off's own reports of S17; the
+record's row in ``runs.rst`` gives the verdict that these checks imply:
+the top is not signed off on slew.

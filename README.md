@@ -23,8 +23,11 @@ synthesis on a new build machine (run R12, `runs/tenth_pass.rst`):
 `ldec_lane` repeats run R4 exactly and is **SIGNOFF PASS** (S14: setup
 +9.7 ps, hold +7.9 ps, static drop 0.80%), and `ldec_recon` is **SIGNOFF
 PASS** (S13: setup +53.9 ps, hold +7.5 ps, static drop 0.20%). The top of
-R12 is routed through its ECO rounds (the flow's final report: setup
-+8.4 ps at SS, hold +8.0 ps at FF) but has no sign-off yet. Flat timing of
+R12 is routed through its ECO rounds; its sign-off S17 meets setup
+(+7.1 ps at SS) and hold (+7.5 ps at FF) and passes DRC, LVS, IR drop
+(0.76%), clocks and every function check, but one pin is over the slew
+limit (0.32 ns on `u_broadcast/_4956_/Y`), so the top is not signed off,
+and S17's routing check had not ended when this was written. Flat timing of
 the new hierarchy (F6) misses one path at 0.926 ns: `ent_idx_ready` into
 the unit, by 4.8 ps. The top's last sign-off, S11 on run
 R11 (every check passed, setup +2.1 ps, hold +3.5 ps), was on the RTL of
@@ -62,8 +65,8 @@ design at this commit is not signed off on any of them.
 | Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S14 (R12) |
 | Reconstruction unit setup and hold | met | +53.9 ps, +7.5 ps; SIGNOFF PASS | S13 (R12) |
 | Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.9 ps, SIGNOFF PASS; recon +42.3 ps, +7.5 ps, OPEN on a `tool:` row | S16, S15 (R12b) |
-| Top setup and hold | met | not signed off at this commit; R12's flow final report: setup +8.4 ps at SS, hold +8.0 ps at FF; R11: +2.1 ps, +3.5 ps (sign-off) | R12 final report, S11 (R11) |
-| Top slew | at most 320 ps | not signed off at this commit; R11: 0 pins over, worst 319.9 ps at SS | S11 (R11) |
+| Top setup and hold | met | setup +7.1 ps at SS, hold +7.5 ps at FF | S17 (R12) |
+| Top slew | at most 320 ps | 1 pin over, `u_broadcast/_4956_/Y` at 0.32 ns (pending row) | S17 (R12) |
 | Flat timing, func (`LANE_CIN` 6) | met, every partition edge | setup -4.8 ps (slow, `ent_idx_ready` into the unit), hold +7.5 ps (fast); -31.2 ps setup at 0.893 ns; R11: -8.7 ps on `ent_sym_data` | F6, F6b (R12), F5 (R11), `runs/flat_timing_*.rpt` |
 | SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.98%, 11.09% | S14, S13, R12 (`make metrics-final`) |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R12, S14 |
@@ -77,7 +80,7 @@ design at this commit is not signed off on any of them.
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 23.8 ps; top 43.8 ps on R11 | S14, S13, S11 (R11) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.20%; pass | S13 |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S14 |
-| Static IR drop, DRC, LVS (top) | 2%, clean | R11: 0.76% VDD, 0.78% VSS with the committed bumps; DRC (412 of 2,059 windows), LVS and routing pass | S11 (R11) |
+| Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% VDD, 0.74% VSS with the committed bumps; DRC and LVS pass; routing check not ended when recorded | S17 (R12) |
 
 ## Tools
 
@@ -136,8 +139,10 @@ From runs R11 and R12 and sign-offs S11 to S16 (`runs/ninth_pass.rst`,
   stage's first run stopped with GRT-0703 when setup repair removed a
   buffer next to a net that the round had just made; the stage now
   repairs without buffer removal, and its two rounds took the top to
-  setup +8.4 ps and hold +8.0 ps at FF (the flow's final report). Sign-off
-  of the R12 top and its clock metrics have not been run.
+  setup +8.4 ps and hold +8.0 ps at FF (the flow's final report). Its
+  sign-off S17 meets setup (+7.1 ps) and hold (+7.5 ps) but has one slew
+  pin at 0.32 ns over the limit (`signoff/pending`); its routing check had
+  not ended when recorded.
 - Flat timing (F6, on R12) misses `ent_idx_ready` into the unit by 4.8 ps
   at 0.926 ns, so the design is not closed on that item. The east symbol
   register removed the symbol inputs' miss; `ent_idx_ready` has the same
