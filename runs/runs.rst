@@ -465,6 +465,9 @@ S17    top (R12)    FAIL     whole run, ``-j 12 --record``: setup +7.1 ps, hold 
                              pass; 1 slew pin at 0.32 ns over its limit (pending row);
                              routing not ended when recorded
 SC6    top (R12)    PASS     ``make scan-check-ldec_top``: 7 chains, 36,781 flops
+CM6    flat (R12)   \-       ``make clock-metrics-flat``: top mean 585.2 ps (SS), lanes
+                             -5.0 to +8.5 ps and the unit -11.6 ps against it; the top's
+                             own spread 92.5 ps
 F6     flat (R12)   FAIL     0.926 ns: setup -4.8 ps, one path, ``ent_idx_ready`` into
                              the unit; hold +7.5 ps; every other edge met
 F6b    flat (R12)   FAIL     0.893 ns: setup -31.2 ps, into the unit -16.3 ps

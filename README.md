@@ -76,7 +76,7 @@ design at this commit is not signed off on any of them.
 | Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S13, S14, V5 |
 | Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S14, S13, V5 |
 | Scan chains shift | every chain | lane 6,411 flops, recon 4,987, top 36,781 over 7 chains | S14, S13, SC6 (R12), `make scan-check` |
-| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.7 ps mean, 88.7 ps spread; recon 285.4, 43.6; top on R11: registers 579.5, 94.6 flat, lanes +2.9 to +5.2 ps and unit -13.3 ps against the top's mean | S14, S13, CM5 (R11), `runs/clock_metrics_*.rpt` |
+| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.7 ps mean, 88.7 ps spread; recon 285.4, 43.6; top registers 585.2, 92.5 flat, lanes -5.0 to +8.5 ps and unit -11.6 ps against the top's mean | S14, S13, CM6 (R12), `runs/clock_metrics_*.rpt` |
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 23.8 ps; top 43.8 ps on R11 | S14, S13, S11 (R11) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.20%; pass | S13 |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S14 |
@@ -150,9 +150,9 @@ From runs R11 and R12 and sign-offs S11 to S16 (`runs/ninth_pass.rst`,
   unit's index sent flag from the pin. The next attempt is a flop for the
   index handshake at the top beside the east pins, which needs the top
   built again. At 0.893 ns (F6b) flat setup is -31.2 ps.
-- The top's own registers spread over 94.6 ps at SS on R11 (flat clock
-  metrics) against the aim of 60 ps; this was not worked on after R3's
-  tree.
+- The top's own registers spread over 92.5 ps at SS on R12 (flat clock
+  metrics, CM6) against the aim of 60 ps; this was not worked on after
+  R3's tree.
 - The ECO stage's resizer stopped with RSZ-0074 on a scratch copy of the
   reconstruction unit at 780 ps (deep setup repair); it has not occurred
   at any level's own period and is not handled.
