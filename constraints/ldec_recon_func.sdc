@@ -51,24 +51,22 @@ set_timing_derate -late  1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 
-# East: the entropy ports run straight to the top's pins. The top keeps 65%
-# outside its pins, 20 ps for its port buffer and the 6 um channel, and 20 ps
-# for the offset between this unit's registers and the top's, which the top's
-# clock tree holds within 15 ps.
+# East: the index data and ent_sym_ready run straight to the top's pins,
+# and idx_valid reaches them through the top's gate. The top keeps 65%
+# outside its pins, 20 ps for its gate or port buffer and the 6 um channel,
+# and 20 ps for the offset between this unit's registers and the top's,
+# which the top's clock tree holds within 15 ps.
 set east_channel      20
 set east_clock_offset 20
 set east_budget [expr {0.65 * $clk_period + $east_channel + $east_clock_offset}]
-set ent_inputs  [get_ports {ent_idx_ready}]
-set ent_outputs [get_ports {ent_idx_valid ent_idx_data[*] ent_sym_ready}]
-set_input_delay  {*}$core_edge -max $east_budget $ent_inputs
-set_input_delay  {*}$core_edge -min 0            $ent_inputs
+set ent_outputs [get_ports {idx_valid ent_idx_data[*] ent_sym_ready}]
 set_output_delay {*}$core_edge -max $east_budget $ent_outputs
 set_output_delay {*}$core_edge -min 0            $ent_outputs
 
-# The symbol beat from the top's east symbol register, a flop beside the
-# east pins and the 6 um channel: its clock-to-output, the channel and the
-# clock offset fit in 25%
-set sym_inputs [get_ports {sym_valid sym_data[*]}]
+# The symbol beat and the index sent flag from the top's east registers,
+# flops beside the east pins and the 6 um channel: their clock-to-output,
+# the channel and the clock offset fit in 25%
+set sym_inputs [get_ports {idx_sent sym_valid sym_data[*]}]
 set_input_delay {*}$core_edge -max [expr {0.25 * $clk_period}] $sym_inputs
 set_input_delay {*}$core_edge -min 0                          $sym_inputs
 

@@ -50,8 +50,8 @@ set_output_delay {*}$core_edge -max [expr {0.40 * $shift_period}] [get_ports sca
 set_output_delay {*}$core_edge -min 0                            [get_ports scan_out]
 
 # Functional ports, held quiet during shift
-set data_inputs  [get_ports {rst_n rc_valid rc_mean[*] rc_scale[*] rc_lrp[*] lat_space tbl_we tbl_addr[*] tbl_wdata[*] ent_idx_ready sym_valid sym_data[*]}]
-set data_outputs [get_ports {rc_credit rec_valid rec_data[*] tbl_rdata[*] ent_idx_valid ent_idx_data[*] ent_sym_ready}]
+set data_inputs  [get_ports {rst_n rc_valid rc_mean[*] rc_scale[*] rc_lrp[*] lat_space tbl_we tbl_addr[*] tbl_wdata[*] idx_sent sym_valid sym_data[*]}]
+set data_outputs [get_ports {rc_credit rec_valid rec_data[*] tbl_rdata[*] idx_valid ent_idx_data[*] ent_sym_ready}]
 set_input_delay  {*}$core_edge -max [expr {0.40 * $shift_period}] $data_inputs
 set_input_delay  {*}$core_edge -min 0                            $data_inputs
 set_output_delay {*}$core_edge -max [expr {0.40 * $shift_period}] $data_outputs

@@ -113,28 +113,29 @@ broadcast bank sits under each lane, the gather unit at the east end, the
 register block and sequencer on the west, and lane 0 is about 530 um from
 the gather unit.
 
-The entropy ports ``ent_idx_*`` and ``ent_sym_ready`` pass straight
-through ``u_recon`` to the top's east pins. Their partition budget is the
-top's 65% plus 20 ps for the top's port buffer and the 6 um channel to the
-die edge, plus 20 ps for the offset between the unit's registers and the
-top's (the top's clock tree holds it within 15 ps). That leaves the unit
-256 ps between pin and flop at 926 ps, and ``ent_idx_ready`` reaches one
-flop there, the index sent flag, through one AND gate. Until run R8 it
-reached four flops (two output slots' valid bits, their head pointer and
-the sent flag) through four gates, and missed by 11.7 to 15.0 ps at the
-routed top (run R7).
+The entropy outputs ``ent_idx_data`` and ``ent_sym_ready`` pass straight
+through ``u_recon`` to the top's east pins, and the unit's ``idx_valid``
+reaches ``ent_idx_valid`` through the top's gate. Their partition budget is
+the top's 65% plus 20 ps for the top's gate or port buffer and the 6 um
+channel to the die edge, plus 20 ps for the offset between the unit's
+registers and the top's (the top's clock tree holds it within 15 ps).
 
-The symbol inputs ``ent_sym_valid`` and ``ent_sym_data`` end on the top's
-east symbol register (``sym_valid_q``, ``sym_data_q``), beside the east
-pins, and the unit takes the registered beat on ``sym_valid`` and
-``sym_data``. Their share is 25%: the register's clock-to-output, the
-channel and the clock offset. Before this register moved to the top, the unit's
-own input register took the symbol inputs from the pins, and flat timing
-of the routed hierarchy missed on that path in runs F3 to F5 (-8.7 ps at
-best, run F5): the 35% left after the top's budget had to hold both the
-delay that hold asks for at the fast corner, once the clock's variation
-over the whole tree is counted, and the path at the slow corner. The
-change and its proof are in the record ``tenth_pass.rst`` of runs/.
+The entropy inputs end on flops at the top beside the east pins: the east
+symbol register (``sym_valid_q``, ``sym_data_q``) and the east index
+register (``idx_sent_q``, the index beat's sent flag, which
+``ent_idx_ready`` reaches through one AND gate). The unit takes the
+registered beat on ``sym_valid`` and ``sym_data`` and the flag on
+``idx_sent``, with a share of 25%: the register's clock-to-output, the
+channel and the clock offset. Before these registers moved to the top, the
+unit's own registers took the inputs from the pins, and flat timing of the
+routed hierarchy missed on those paths: the symbol inputs in runs F3 to F5
+(-8.7 ps at best, run F5), then ``ent_idx_ready`` in run F6 (-4.8 ps). The
+35% left after the top's budget had to hold both the delay that hold asks
+for at the fast corner, once the clock's variation over the whole tree is
+counted, and the path at the slow corner. Until run R8 ``ent_idx_ready``
+had reached four flops through four gates, and missed by 11.7 to 15.0 ps
+at the routed top (run R7). The changes and their proof are in the record
+``tenth_pass.rst`` of runs/.
 
 The top gates ``ent_idx_valid`` and ``ent_sym_ready`` at its east pins
 with a reset register of its own (``u_east_reset``), placed 3 um in from
@@ -163,9 +164,11 @@ lane     ``wgt_wr_*``, ``rd_*``,         in    40%         156       528
          ``act_*``
 lane     ``rst_n``                       in    55%         470       389
 lane     ``psum_*``                      out   65%         357       296
-recon    ``ent_idx_ready``               in    65% + 20    20        276
-recon    ``sym_valid``, ``sym_data``     in    25%         134       667
-recon    ``ent_*`` outputs               out   65% + 20    20        276
+recon    ``idx_sent``, ``sym_valid``,    in    25%         134       667
+         ``sym_data``
+recon    ``idx_valid``,                  out   65% + 20    20        276
+         ``ent_idx_data``,
+         ``ent_sym_ready``
 recon    ``rc_valid``, ``rc_mean``,      in    40%         131       528
          ``rc_scale``, ``rc_lrp``
 recon    ``lat_space``                   in    40%         156       528

@@ -213,8 +213,9 @@ lane       ``wgt_wr_*``, ``rd_*``, ``mac_*``,          in    40%         370.40 
            ``head_bias_en``, ``act_*``
 lane       ``rst_n``                                   in    55%         509.30      491.15
 lane       ``psum_*``                                  out   65%         601.90      580.45
-recon      ``ent_idx_*``, ``ent_sym_ready``            both  65% + 40    641.90      620.45
-recon      ``sym_valid``, ``sym_data``                 in    25%         231.50      223.25
+recon      ``idx_valid``, ``ent_idx_data``,            out   65% + 40    641.90      620.45
+           ``ent_sym_ready``
+recon      ``idx_sent``, ``sym_valid``, ``sym_data``   in    25%         231.50      223.25
 recon      ``rc_valid``, ``rc_mean``, ``rc_scale``,    in    40%         370.40      357.20
            ``rc_lrp``, ``lat_space``
 recon      ``rec_*``                                   out   50%         463.00      446.50
@@ -225,13 +226,15 @@ recon      ``rst_n``                                   in    8%          74.08  
 both       ``scan_in``, ``scan_out`` (mode ``func``)   both  10%         92.60       89.30
 =========  ==========================================  ====  ==========  ==========  ==========
 
-The reconstruction unit's index ports and ``ent_sym_ready`` run straight
-to the top's east pins. Their budget is the top's 65% plus 20 ps for the
-top's port buffer and 6 um channel and 20 ps for the offset between the
-unit's registers and the top's, which the top's clock tree holds within
-15 ps. The symbol inputs end on the top's east symbol register beside the
-east pins, and the unit takes the registered beat on ``sym_valid`` and
-``sym_data``.
+The reconstruction unit's ``ent_idx_data`` and ``ent_sym_ready`` run
+straight to the top's east pins, and its ``idx_valid`` reaches
+``ent_idx_valid`` through the top's gate. Their budget is the top's 65%
+plus 20 ps for the top's gate or port buffer and 6 um channel and 20 ps for
+the offset between the unit's registers and the top's, which the top's
+clock tree holds within 15 ps. The entropy inputs end on the top's east
+symbol and index registers beside the east pins, and the unit takes the
+registered beat on ``sym_valid`` and ``sym_data`` and the index sent flag
+on ``idx_sent``.
 
 4. Resets
 =========
@@ -282,8 +285,9 @@ Level           Edge    Layers       Pins    Ports
 ``ldec_lane``   south   M3, M5       528     every port: sequencer commands, broadcast,
                                              clock and test, weight beats, partial sums
                                              (west to east)
-``ldec_recon``  east    M4, M6       116     ``ent_idx_*`` north of ``ent_sym_ready``
-                                             and ``sym_*``
+``ldec_recon``  east    M4, M6       116     ``idx_valid``, ``idx_sent`` and
+                                             ``ent_idx_data`` north of
+                                             ``ent_sym_ready`` and ``sym_*``
 ``ldec_recon``  west    M4, M6       430     ``rc_*``, ``tbl_*``, clock and test
 ``ldec_recon``  south   M5           67      ``rec_*``, ``lat_space``, ``rst_n``
 ``ldec_top``    north   M7           389     ``hyp_*`` over lanes 0 and 1, ``wgt_*``

@@ -509,21 +509,24 @@ Port                  Dir   Bits   Use
 ``rc_valid`` has no ready. The credits of section 3.4 keep the pending FIFO
 from overflowing. The top gates ``ent_idx_valid`` and ``ent_sym_ready`` at
 its east pins with a reset register of its own, which is cleared by the
-core reset pin, so both fall as soon as the reset is asserted. The unit
-accepts a symbol beat only while its ``rst_n`` is high.
+core reset pin, so both fall as soon as the reset is asserted. A symbol
+beat is taken only while the gated ``ent_sym_ready`` is high, by the top's
+east symbol register beside the east pins, and the unit sees it in the
+next cycle.
 
 Index beats leave the unit from one 48-bit output register behind the index
-FIFO, with a valid bit and a sent flag. ``ent_idx_ready`` arrives late in
-the cycle, so it passes one AND gate into the sent flag and reaches nothing
-else: ``ent_idx_valid`` is the valid bit with the sent flag clear. In the
-cycle after a transfer the flag holds ``ent_idx_valid`` low while the
-register reloads from the FIFO head, so beats leave in FIFO order at most
-every second cycle (the interface specification, section 1.2). One beat is
-needed every 18 cycles at ``LANE_CIN`` 6. The sent flag has no reset term,
-so that the ready path keeps its single gate. It clears one edge after the
-valid bit does; a transfer that it records as the reset starts never
-reached the top's gated pins, and the unit's own reset register clears all
-of it at the next edge. ``ent_idx_data`` is defined only while
+FIFO, with a valid bit, and the top holds the beat's sent flag in its east
+index register beside the east pins. ``ent_idx_ready`` arrives late in the
+cycle, so it passes one AND gate into the sent flag and reaches nothing
+else: ``ent_idx_valid`` is the valid bit with the sent flag clear, gated at
+the pins. In the cycle after a transfer the flag holds ``ent_idx_valid`` low
+while the register reloads from the FIFO head, so beats leave in FIFO order
+at most every second cycle (the interface specification, section 1.2). One
+beat is needed every 18 cycles at ``LANE_CIN`` 6. The sent flag has no reset
+term, so that the ready path keeps its single gate. It clears one edge after
+the valid bit does; a transfer that it records as the reset starts never
+reached the gated pins, and the unit's own reset register clears the valid
+bit at the next edge. ``ent_idx_data`` is defined only while
 ``ent_idx_valid`` is 1.
 
 6. Clocks, resets and modes

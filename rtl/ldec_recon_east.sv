@@ -13,8 +13,10 @@ module ldec_recon_east (
     output logic        index_pop,
 
     // Entropy interface
-    output logic        ent_idx_valid,
-    input  logic        ent_idx_ready,
+    // Index beat: out_valid_q, and the sent flag from the top's east index
+    // register, which records each transfer at the east pins
+    output logic        idx_valid,
+    input  logic        idx_sent,
     output logic [47:0] ent_idx_data,
     output logic        ent_sym_ready,
 
@@ -40,8 +42,8 @@ module ldec_recon_east (
 
     logic        out_valid_q;
     logic [47:0] out_data_q;
-    logic        index_sent_q;
     logic        index_load;
+    logic        ent_idx_valid;
 
     logic [4:0]  outstanding_q;
     logic [4:0]  outstanding;
@@ -51,11 +53,12 @@ module ldec_recon_east (
     // Index output register
     // ------------------------------------------------------------------------
 
-    // ent_idx_ready arrives late in the cycle, so it passes one AND gate into
-    // the sent flag and reaches nothing else. The register reloads from the
-    // FIFO in the cycle after each transfer, while the flag holds
-    // ent_idx_valid low, so beats leave at most every second cycle.
-    assign index_load = !out_valid_q || index_sent_q;
+    // The sent flag stands at the top beside the east pins, where
+    // ent_idx_ready ends on it through one gate; this unit takes the flag
+    // from that register. The register reloads from the FIFO in the cycle
+    // after each transfer, while the flag holds ent_idx_valid low, so beats
+    // leave at most every second cycle.
+    assign index_load = !out_valid_q || idx_sent;
     assign index_pop  = index_load && !index_empty;
 
     always_ff @(posedge clk) begin
@@ -74,15 +77,10 @@ module ldec_recon_east (
         end
     end
 
-    // The flag takes no reset, to keep one gate on the ready path, and
-    // clears one edge after out_valid_q. A transfer that it records as the
-    // reset starts never reached the gated pins, and the unit's own reset
-    // clears it at the next edge.
-    always_ff @(posedge clk) begin
-        index_sent_q <= out_valid_q && !index_sent_q && ent_idx_ready;
-    end
-
-    assign ent_idx_valid = out_valid_q && !index_sent_q;
+    // ent_idx_valid as the top drives it before its reset gate, for the
+    // assertions below
+    assign ent_idx_valid = out_valid_q && !idx_sent;
+    assign idx_valid     = out_valid_q;
     assign ent_idx_data  = out_data_q;
 
     // ------------------------------------------------------------------------
@@ -103,7 +101,7 @@ module ldec_recon_east (
 
     // The counter takes the registered transfers, so it lags one edge.
     // outstanding adds them back and counts every transfer up to the last edge.
-    assign outstanding = outstanding_q + {4'd0, index_sent_q} - {4'd0, sym_valid};
+    assign outstanding = outstanding_q + {4'd0, idx_sent} - {4'd0, sym_valid};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -130,13 +128,13 @@ module ldec_recon_east (
     // Assertions
     // ------------------------------------------------------------------------
 
-    logic        index_taken_q;
+    // A beat offered at an edge and not taken there (idx_sent low in the
+    // next cycle) must still be offered, with the same data
     logic        index_offered_q;
     logic [47:0] index_offered_data_q;
 
     always_ff @(posedge clk) begin
-        index_taken_q        <= ent_idx_valid && ent_idx_ready;
-        index_offered_q      <= ent_idx_valid && !ent_idx_ready;
+        index_offered_q      <= ent_idx_valid;
         index_offered_data_q <= ent_idx_data;
     end
 
@@ -146,8 +144,9 @@ module ldec_recon_east (
             // that edge held the beat's index.
             assert (!sym_valid || (outstanding_q != 5'd0));
             assert (outstanding <= 5'd16);
-            assert (!(index_taken_q && ent_idx_valid));
-            assert (!index_offered_q || (ent_idx_valid && (ent_idx_data == index_offered_data_q)));
+            assert (!idx_sent || index_offered_q);
+            assert (!index_offered_q || idx_sent
+                    || (ent_idx_valid && (ent_idx_data == index_offered_data_q)));
         end
     end
 

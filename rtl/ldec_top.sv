@@ -629,7 +629,8 @@ module ldec_top (
     logic        lat_space;
     logic        rec_valid;
     logic [63:0] rec_data;
-    logic        ent_idx_valid_q;
+    logic        idx_valid_q;
+    logic        idx_sent_q;
     logic        ent_sym_ready_q;
     logic        sym_reset_q;
     logic        sym_valid_q;
@@ -644,6 +645,16 @@ module ldec_top (
     // equal registers), so the unit sees what its own input register gave.
     always_ff @(posedge clk) begin
         sym_reset_q <= east_rst_n;
+    end
+
+    // East index register, beside the east pins: the sent flag of the
+    // unit's index output, set by a transfer at the pins. ent_idx_ready ends
+    // here through one gate, for the same reason as the symbol inputs. The
+    // flag takes no reset and clears one edge after the unit's index valid;
+    // a transfer that it records as the reset starts never reached the
+    // gated pins, and the unit's reset clears the valid at the next edge.
+    always_ff @(posedge clk) begin
+        idx_sent_q <= idx_valid_q && !idx_sent_q && ent_idx_ready;
     end
 
     always_ff @(posedge clk) begin
@@ -677,15 +688,15 @@ module ldec_top (
         .tbl_addr      (tbl_addr),
         .tbl_wdata     (tbl_wdata),
         .tbl_rdata     (tbl_rdata),
-        .ent_idx_valid (ent_idx_valid_q),
-        .ent_idx_ready (ent_idx_ready),
+        .idx_valid     (idx_valid_q),
+        .idx_sent      (idx_sent_q),
         .ent_idx_data  (ent_idx_data),
         .ent_sym_ready (ent_sym_ready_q),
         .sym_valid     (sym_valid_q),
         .sym_data      (sym_data_q)
     );
 
-    assign ent_idx_valid = ent_idx_valid_q & east_rst_n;
+    assign ent_idx_valid = idx_valid_q & !idx_sent_q & east_rst_n;
     assign ent_sym_ready = ent_sym_ready_q & east_rst_n;
 
     // ------------------------------------------------------------------------

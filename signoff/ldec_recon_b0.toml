@@ -53,17 +53,16 @@ sdc  = ["constraints/ldec_recon_shift.sdc"]
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
-name       = ["ent_*"]
+name       = ["ent_*", "idx_valid"]
 modes      = ["func"]
-input_pct  = [0, 65]                  # the top's 65%, plus 40 ps in the SDC
-output_pct = [0, 65]
+output_pct = [0, 65]                  # the top's 65%, plus 40 ps in the SDC
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5.0
 
 [[timing.port]]
-name       = ["sym_valid", "sym_data"]
+name       = ["idx_sent", "sym_valid", "sym_data"]
 modes      = ["func"]
-input_pct  = [0, 25]                  # from the top's east symbol register
+input_pct  = [0, 25]                  # from the top's east registers
 driver     = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

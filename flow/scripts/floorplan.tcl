@@ -165,7 +165,7 @@ if {$level eq "ldec_lane"} {
 
 if {$level eq "ldec_recon"} {
     # East: the entropy decoder, indices north of symbols
-    set east [ports_like ent_idx_valid ent_idx_ready ent_idx_data* sym_valid ent_sym_ready sym_data*]
+    set east [ports_like idx_valid idx_sent ent_idx_data* sym_valid ent_sym_ready sym_data*]
     spread_pins [lreverse $east] east {M4 M6} 2.0 [expr {$die_height - 2.0}]
 
     # West: the gather unit and register block, north to south

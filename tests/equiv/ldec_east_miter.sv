@@ -1,6 +1,6 @@
 // ============================================================================
-// ldec_east_miter.sv : the east symbol register moved from the unit to the
-// top changes nothing that leaves the unit's east logic
+// ldec_east_miter.sv : the east symbol and index registers moved from the
+// unit to the top change nothing that leaves the unit's east logic
 // ============================================================================
 
 // Old: the unit's own input register, as at commit 500fc61. rst_pin is the
@@ -40,7 +40,8 @@ module ldec_east_old (
     assign ent_sym_ready = sym_ready & rst_pin;
 endmodule
 
-// New: the top's east symbol register (rtl/ldec_top.sv) ahead of the unit
+// New: the top's east symbol and index registers (rtl/ldec_top.sv) around
+// the unit
 module ldec_east_new (
     input  logic        clk,
     input  logic        rst_pin,
@@ -59,6 +60,7 @@ module ldec_east_new (
 );
     logic        reset_q;
     logic        idx_valid;
+    logic        idx_sent_q;
     logic        sym_ready;
     logic        sym_reset_q;
     logic        sym_valid_q;
@@ -85,15 +87,22 @@ module ldec_east_new (
 `endif
     always_ff @(posedge clk) sym_data_q <= ent_sym_data;
 
+`ifdef BAD_SENT
+    // Bad input for the proof: the flag set again while it is set
+    always_ff @(posedge clk) idx_sent_q <= idx_valid && ent_idx_ready;
+`else
+    always_ff @(posedge clk) idx_sent_q <= idx_valid && !idx_sent_q && ent_idx_ready;
+`endif
+
     ldec_recon_east u_east (
         .clk (clk), .rst_n (reset_q), .lat_space (lat_space),
         .index_empty (index_empty), .index_head (index_head), .index_pop (index_pop),
-        .ent_idx_valid (idx_valid), .ent_idx_ready (ent_idx_ready), .ent_idx_data (ent_idx_data),
+        .idx_valid (idx_valid), .idx_sent (idx_sent_q), .ent_idx_data (ent_idx_data),
         .ent_sym_ready (sym_ready), .sym_valid (sym_valid_q), .sym_data (sym_data_q),
         .symbol_valid (symbol_valid), .symbol_data (symbol_data)
     );
 
-    assign ent_idx_valid = idx_valid & rst_pin;
+    assign ent_idx_valid = idx_valid & !idx_sent_q & rst_pin;
     assign ent_sym_ready = sym_ready & rst_pin;
 endmodule
 
