@@ -322,3 +322,41 @@ Not ended at this record           routing, and the verdict
 The slack figures are read from sign-off's own reports of S17; the
 record's row in ``runs.rst`` gives the verdict that these checks imply:
 the top is not signed off on slew.
+
+6. East index register (after R12)
+==================================
+
+Flat timing F6 left one path: ``ent_idx_ready`` from the top's pin through
+the unit's pin and one AND gate into the unit's index sent flag, -4.8 ps
+at 0.926 ns, in the window that had closed the symbol inputs (section 1.1).
+Commit 4d1d51c moves the sent flag to the top
+beside the east pins (``idx_sent_q`` in ``ldec_top``): ``ent_idx_ready``
+reaches it through one gate, the unit takes the flag on its new input
+``idx_sent`` and gives its valid bit on ``idx_valid``, and the top forms
+``ent_idx_valid`` from the two and its reset gate, as the unit did before.
+The unit's pins ``ent_idx_valid`` and ``ent_idx_ready`` are gone; the top's
+ports are unchanged. The unit's budget for ``idx_sent`` is 25%, as for the
+symbol beat, and ``idx_valid`` keeps the east outputs' 65% plus 40 ps.
+
+=====  =========================================================  ===============================================
+Run    Command                                                    Result
+=====  =========================================================  ===============================================
+Q3     ``make equiv-east``, miter extended to both registers      proved against the unit's east logic of commit
+                                                                  500fc61 with every input free; the copies
+                                                                  without the symbol register's reset, with the
+                                                                  ungated ready and with the flag set again while
+                                                                  set all fail
+B14    ``signoff run signoff/ldec_top.toml --only design,bench``  10 of 10 runs pass; tile_cycles 778,916,
+                                                                  symbol_write_latency 5
+E1     ``signoff run ... --early`` on the synthesized unit and    ``sdc`` and ``constrained`` pass at both levels
+       top
+V6     ``signoff run ... --only coverage,mutants``, top and       lines and branches 100% at both (top with the
+       unit, ``-j 1``                                             two exclusions); mutants top 30/30 and 18/20
+                                                                  (survivors 95, 108), unit 30/30 and 19/20
+                                                                  (survivor 101, the index pipeline's valid
+                                                                  bits without their reset, 102 in M7's draw)
+=====  =========================================================  ===============================================
+
+No level has been built on this RTL. The unit and the top must be built
+again (the lane's inputs are unchanged, so its stages stay up to date),
+then signed off, with flat timing of the new hierarchy.

@@ -11,8 +11,9 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
 ![ldec_top after routing and ECO (run R12)](runs/ldec_top_route.png)
 
-**Status: the partitions are SIGNOFF PASS on the current RTL; the top is
-being rebuilt on it and is not signed off.** The design is built at
+**Status: at commit bfc7e8d the partitions are SIGNOFF PASS and the top is
+not signed off (one slew pin); commit 4d1d51c then changed the RTL of the
+unit and the top again, and no level is built on it yet.** The design is built at
 `LANE_CIN = 6` (24 MACs a lane). Commit e7562b0 moved the entropy symbol
 input register from the reconstruction unit to the top, beside the east
 pins, because flat timing of the routed hierarchy had missed on that input
@@ -146,10 +147,12 @@ From runs R11 and R12 and sign-offs S11 to S16 (`runs/ninth_pass.rst`,
 - Flat timing (F6, on R12) misses `ent_idx_ready` into the unit by 4.8 ps
   at 0.926 ns, so the design is not closed on that item. The east symbol
   register removed the symbol inputs' miss; `ent_idx_ready` has the same
-  window (the budget's 35% with whole-tree OCV) and still reaches the
-  unit's index sent flag from the pin. The next attempt is a flop for the
-  index handshake at the top beside the east pins, which needs the top
-  built again. At 0.893 ns (F6b) flat setup is -31.2 ps.
+  window (the budget's 35% with whole-tree OCV). Commit 4d1d51c moves the
+  index sent flag to the top beside the east pins (proof and bench pass,
+  `runs/tenth_pass.rst`, section 6), but the unit and the top have not
+  been built on it, so every layout figure above is R12's, on the RTL of
+  commit e7562b0, and `doc/pins/ldec_recon.pins` still lists R12's pins.
+  At 0.893 ns (F6b) flat setup is -31.2 ps.
 - The top's own registers spread over 92.5 ps at SS on R12 (flat clock
   metrics, CM6) against the aim of 60 ps; this was not worked on after
   R3's tree.
