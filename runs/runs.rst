@@ -558,6 +558,11 @@ V5    e7562b0   ``signoff run ... --only coverage,mutants``      lines and branc
                 (top)                                            mutants 30/30, 18/20 (survivors 95, 108)
 C10   68390af   ``.ci/run`` in a fresh clone, empty ``HOME``,    22 passed, 0 failed in about 21 minutes beside
                 ``NUM_CORES=3``                                  R12's top; the new proof among them
+Q3    4d1d51c   ``make equiv-east`` with the east index          proved against the unit of 500fc61; three bad
+                register                                         copies fail
+B14   4d1d51c   ``signoff run ... --only design,bench`` (top)    10 of 10 runs pass, tile_cycles 778,916, latency 5
+V6    4d1d51c   ``signoff run ... --only coverage,mutants``,     100% lines and branches; top 30/30, 18/20; recon
+                top and recon                                    30/30, 19/20 (survivor 101)
 ====  ========  ===============================================  =================================================
 
 A star marks sources that held the symbol writer's reset register before
