@@ -460,10 +460,10 @@ S16    lane (B0)    PASS     R12b, whole run: setup +8.2 ps, hold +7.9 ps at 0.8
 \-     top (R12)    \-       not signed off: global route -31.0 ps, detailed -15.4 ps
                              before the ECO stage, whose first run stopped on GRT-0703;
                              after its two rounds the flow reads +8.4 ps, hold +8.0 ps
-S17    top (R12)    FAIL     whole run, ``-j 12 --record``: setup +7.1 ps, hold +7.5 ps,
-                             static drop 0.76%; DRC, LVS, clocks and function checks
-                             pass; 1 slew pin at 0.32 ns over its limit (pending row);
-                             routing not ended when recorded
+S17    top (R12)    FAIL     whole run, ``-j 12 --record``: 28 checks pass (setup +7.1
+                             ps, hold +7.5 ps, static drop 0.76%, DRC, LVS, routing,
+                             clocks, function checks); electrical fails on 1 slew pin
+                             at 0.32 ns (pending row added after the run started)
 SC6    top (R12)    PASS     ``make scan-check-ldec_top``: 7 chains, 36,781 flops
 CM6    flat (R12)   \-       ``make clock-metrics-flat``: top mean 585.2 ps (SS), lanes
                              -5.0 to +8.5 ps and the unit -11.6 ps against it; the top's

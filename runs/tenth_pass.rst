@@ -290,9 +290,9 @@ Sign-off of R12's top, its clock metrics and its B0 rounds were not run.
 ============================
 
 ``signoff run signoff/ldec_top.toml -j 12 --record`` on R12's final
-database started once the GDS was written. At the time of this record
-every check that had ended passed but one, and the routing check had not
-ended:
+database started once the GDS was written and took about 100 minutes.
+Every check passed but one, and the verdict was SIGNOFF FAIL (28 passed;
+failed: electrical):
 
 .. code-block:: text
 
@@ -316,12 +316,13 @@ Passed                             lock, size, design, structure, equiv,
                                    placement, IR, parasitics, corners,
                                    slack, clocks, constrained, exceptions,
                                    sdc
-Not ended at this record           routing, and the verdict
+Routing                            pass (ended after the rest)
 =================================  ==========================================
 
-The slack figures are read from sign-off's own reports of S17; the
-record's row in ``runs.rst`` gives the verdict that these checks imply:
-the top is not signed off on slew.
+The slack figures are read from sign-off's own reports of S17 and agree
+with its recorded figures (setup 0.007131 ns, hold 0.007471 ns). The
+pending row for the slew pin was written while the run went on, so the
+run judged the miss as a failure; the top is not signed off on slew.
 
 6. East index register (after R12)
 ==================================

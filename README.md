@@ -27,8 +27,8 @@ PASS** (S13: setup +53.9 ps, hold +7.5 ps, static drop 0.20%). The top of
 R12 is routed through its ECO rounds; its sign-off S17 meets setup
 (+7.1 ps at SS) and hold (+7.5 ps at FF) and passes DRC, LVS, IR drop
 (0.76%), clocks and every function check, but one pin is over the slew
-limit (0.32 ns on `u_broadcast/_4956_/Y`), so the top is not signed off,
-and S17's routing check had not ended when this was written. Flat timing of
+limit (0.32 ns on `u_broadcast/_4956_/Y`), so the top is not signed off
+(SIGNOFF FAIL, 28 checks passed; routing passes too). Flat timing of
 the new hierarchy (F6) misses one path at 0.926 ns: `ent_idx_ready` into
 the unit, by 4.8 ps. The top's last sign-off, S11 on run
 R11 (every check passed, setup +2.1 ps, hold +3.5 ps), was on the RTL of
@@ -81,7 +81,7 @@ design at this commit is not signed off on any of them.
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 23.8 ps; top 43.8 ps on R11 | S14, S13, S11 (R11) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.20%; pass | S13 |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S14 |
-| Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% VDD, 0.74% VSS with the committed bumps; DRC and LVS pass; routing check not ended when recorded | S17 (R12) |
+| Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% VDD, 0.74% VSS with the committed bumps; DRC, LVS and routing pass | S17 (R12) |
 
 ## Tools
 
@@ -142,8 +142,8 @@ From runs R11 and R12 and sign-offs S11 to S16 (`runs/ninth_pass.rst`,
   repairs without buffer removal, and its two rounds took the top to
   setup +8.4 ps and hold +8.0 ps at FF (the flow's final report). Its
   sign-off S17 meets setup (+7.1 ps) and hold (+7.5 ps) but has one slew
-  pin at 0.32 ns over the limit (`signoff/pending`); its routing check had
-  not ended when recorded.
+  pin at 0.32 ns over the limit (`signoff/pending`); every other check
+  passes.
 - Flat timing (F6, on R12) misses `ent_idx_ready` into the unit by 4.8 ps
   at 0.926 ns, so the design is not closed on that item. The east symbol
   register removed the symbol inputs' miss; `ent_idx_ready` has the same
