@@ -53,6 +53,12 @@ set slew_margin_pct  5
 set setup_margin_ps  8
 set hold_margin_ps   8
 
+# The cells' Liberty limit on a pin's slew is 320 ps. The rounds hold pins
+# to 97% of it: the top's run R12 ended its second round with one pin over
+# in the round's own reading, and sign-off S17 read a broadcast driver at
+# 320.01 ps. Pins up to 3% under the limit are repaired in the same round.
+set data_slew_limit_ps [expr {0.97 * 320.0}]
+
 # Share of the instances that a round may add, resize or move
 set touch_budget_pct 3.0
 
@@ -83,6 +89,7 @@ proc load_timing {spef} {
     read_sdc $::env(FUNC_SDC)
     unset_case_analysis [get_ports {scan_en test_mode}]
     set_propagated_clock [all_clocks]
+    set_max_transition $::data_slew_limit_ps [current_design]
 }
 
 proc eco_figures {} {
