@@ -31,11 +31,19 @@ module ldec_recon_east (
 );
 
     // Assertions are checked once a reset has been applied, since every
-    // register may hold any value before it
-    logic checks_armed = 1'b0;
+    // register may hold any value before it. The index sent flag at the top
+    // takes no reset and clears one edge after out_valid_q, so a reset
+    // counts once this unit's reset has been low at two edges in a row;
+    // every legal reset is far longer. A single low edge can also come from
+    // the reset registers' power-up values before the first reset, and the
+    // gate-level runs of the lane's sign-off S18 (random register values,
+    // seed 2) stopped on the assertions below after such an edge.
+    logic checks_armed   = 1'b0;
+    logic reset_edge_q   = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        reset_edge_q <= !rst_n;
+        if (!rst_n && reset_edge_q) begin
             checks_armed <= 1'b1;
         end
     end
