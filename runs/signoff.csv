@@ -4,35 +4,35 @@ ldec_lane,bench_symbol_write_latency,5
 ldec_lane,bench_tile_cycles,778916
 ldec_lane,bench_workload_end_ns,731146
 ldec_lane,bench_workload_start_ns,9868
-ldec_lane,cell_area_um2,6214.23
+ldec_lane,cell_area_um2,6214.59
 ldec_lane,core_area_um2,13060.1
 ldec_lane,die_area_um2,13616.5
 ldec_lane,excepted_endpoints,0
 ldec_lane,exceptions,4
-ldec_lane,hold_slack_ns,0.00788
+ldec_lane,hold_slack_ns,0.007566
 ldec_lane,period_ns,0.926
-ldec_lane,power_mw,23.5204
-ldec_lane,setup_slack_ns,0.009713
+ldec_lane,power_mw,23.5203
+ldec_lane,setup_slack_ns,0.009153
 ldec_lane,synth_cells,36959
 ldec_lane,timed_endpoints,26194
-ldec_lane,wire_length_um,281915
+ldec_lane,wire_length_um,281892
 ldec_lane_b0,bench_lane_macs,24
 ldec_lane_b0,bench_symbol_write_latency,5
 ldec_lane_b0,bench_tile_cycles,778916
 ldec_lane_b0,bench_workload_end_ns,731146
 ldec_lane_b0,bench_workload_start_ns,9868
-ldec_lane_b0,cell_area_um2,6214.33
+ldec_lane_b0,cell_area_um2,6214.75
 ldec_lane_b0,core_area_um2,13060.1
 ldec_lane_b0,die_area_um2,13616.5
 ldec_lane_b0,excepted_endpoints,0
 ldec_lane_b0,exceptions,4
-ldec_lane_b0,hold_slack_ns,0.007915
+ldec_lane_b0,hold_slack_ns,0.007345
 ldec_lane_b0,period_ns,0.893
-ldec_lane_b0,power_mw,24.2811
-ldec_lane_b0,setup_slack_ns,0.008193
+ldec_lane_b0,power_mw,24.2823
+ldec_lane_b0,setup_slack_ns,0.00822
 ldec_lane_b0,synth_cells,36959
 ldec_lane_b0,timed_endpoints,26194
-ldec_lane_b0,wire_length_um,281896
+ldec_lane_b0,wire_length_um,281878
 ldec_recon,bench_lane_macs,24
 ldec_recon,bench_symbol_write_latency,5
 ldec_recon,bench_tile_cycles,778916
