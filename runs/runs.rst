@@ -473,6 +473,40 @@ F6     flat (R12)   FAIL     0.926 ns: setup -4.8 ps, one path, ``ent_idx_ready`
 F6b    flat (R12)   FAIL     0.893 ns: setup -31.2 ps, into the unit -16.3 ps
 =====  ===========  =======  ===========================================================
 
+1.14 Slew margin, assertion arming and run R13
+----------------------------------------------
+
+Commit f1873c4 holds slew to 97% of the limit in the ECO rounds, and commit
+20cba9f arms the unit's east assertions after two reset edges in a row. The
+record ``eleventh_pass.rst`` gives the causes, the ECO tables and the top's
+stopped run. R13a is the unit and the top on f1873c4; R13 the unit on
+20cba9f (6 threads) and the lane's ECO stage on f1873c4 (8 threads). T1 is
+a first B0 round on a copy of R12's top.
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Result
+=====  ===========  =======  ===========================================================
+\-     top (R13a)   \-       stopped at detailed routing: placement +10.8 ps, global
+                             route -54.5 ps (TNS -298.8 ps), hold -30.3 ps (FF)
+\-     top (R13)    \-       ended in its placement stage when the build machine was
+                             replaced; no figures
+S18    lane (R13)   FAIL     whole run, ``-j 3 --record``: gatesim 6 of 12 (a unit
+                             assertion at 1,000 ns from the random start with seed 2)
+G3     recon RTL    PASS     Verilator bench with the old and new east file: the old
+                             one stops as in S18, the new one passes
+Q4     recon RTL    PASS     ``make equiv-east`` on 20cba9f; the three bad copies fail
+S19    lane (R13)   PASS     whole run, ``-j 3 --record``: setup +9.2 ps, hold +7.6 ps,
+                             static drop 0.80%; scan 6,411 flops, SLVT 12.66%
+S20    lane (B0)    PASS     R13's B0 rounds, whole run: setup +8.2 ps, hold +7.3 ps at
+                             0.893 ns, drop 0.83%; frozen check (2 moved of 1,402
+                             allowed), SLVT 12.69%, scan
+\-     recon (R13)  \-       sign-offs at both rates started; the machine was replaced
+                             before they reported
+T1     top (R12)    \-       B0 round 1 on a copy: 136 threshold swaps, one clock gate
+                             enable left at -4.0 ps, made -9.2 ps by ``repair_timing``;
+                             stopped for lack of memory in detailed routing
+=====  ===========  =======  ===========================================================
+
 2. Function runs
 ================
 
