@@ -134,7 +134,8 @@ eco_round1 = for f in eco.odb eco.spef eco_report.txt eco_timing.txt eco_changes
              ECO_INPUT=$(BUILD)/$(1)/round1_eco.odb ECO_INPUT_DRC=$$drc
 $(addprefix eco-,$(LEVELS)): eco-%: droute-%
 	$(call run_stage,$*,eco,$(BUILD)/$*/route.odb $(BUILD)/$*/droute_drc.rpt $(SDC_DIR)/$*_func.sdc $(SETTINGS) \
-	    $(SCRIPTS)/eco.tcl $(SCRIPTS)/clock_leaves.tcl $(if $(filter ldec_top,$*),$(BLOCK_LATENCY)), \
+	    $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_repeaters.tcl $(SCRIPTS)/clock_leaves.tcl \
+	    $(if $(filter ldec_top,$*),$(BLOCK_LATENCY)), \
 	    $(FLOW_SETS) eco-rounds-2, \
 	    CORNERS="slow fast" $(call or_run,$*,eco.tcl) && \
 	    $(call eco_round1,$*) CORNERS="slow fast" $(call or_run,$*,eco.tcl))

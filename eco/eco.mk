@@ -9,7 +9,7 @@ B0_PERIOD := 893
 B0_ROUNDS := 1 2
 B0_DIR     = $(BUILD)/$(1)/b0
 ECO_DIR   := $(LDEC_ROOT)/eco
-ECO_FILES := $(ECO_DIR)/round.tcl $(ECO_DIR)/census.tcl $(ECO_DIR)/settings.tcl
+ECO_FILES := $(ECO_DIR)/round.tcl $(ECO_DIR)/census.tcl $(ECO_DIR)/settings.tcl $(SCRIPTS)/eco_repeaters.tcl
 
 B0_TARGETS := eco-b0 signoff-b0 frozen-check-b0 \
               $(foreach level,$(LEVELS),eco-b0-$(level) signoff-b0-$(level) frozen-check-b0-$(level) \

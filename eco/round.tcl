@@ -4,6 +4,7 @@
 
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join $eco_dir .. flow scripts settings.tcl]
+source [file join $eco_dir .. flow scripts eco_repeaters.tcl]
 source [file join $eco_dir census.tcl]
 source [file join $eco_dir settings.tcl]
 
@@ -97,6 +98,79 @@ proc faster_master {master} {
         return NULL
     }
     return [[ord::get_db] findMaster $base[dict get {R L L SL} $tag]]
+}
+
+# Signal connections of every standard cell, by pin, in a fixed order
+proc connection_census {block} {
+    set census {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [$master isBlock]} continue
+        dict set census [$inst getName] [instance_connections $inst]
+    }
+    return $census
+}
+
+proc instance_connections {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        lappend pins [list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]]
+    }
+    return [lsort -index 0 $pins]
+}
+
+# repair_timing keeps its last result even where it reads a worse slack
+# than it started from: on the trial T1 of the top it took a clock gate
+# enable from -4.0 to -9.2 ps. Sizing and pin swaps are taken back when the
+# worst setup slack after repair is below the one before it. The guard
+# takes back only sizes and connections, which are all that the sequence
+# given to repair_timing changes; a cell added or removed is an error.
+proc keep_better_repair {block census connections slack_before} {
+    set slack_after [corner_slack slow max]
+    if {$slack_after >= $slack_before} {
+        return [format "kept (%.2f to %.2f ps)" $slack_before $slack_after]
+    }
+    set count 0
+    set resized 0
+    set reconnected 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [$master isBlock]} continue
+        set name [$inst getName]
+        incr count
+        if {![dict exists $census $name]} {
+            error "b0: repair_timing added $name, which the guard cannot take back"
+        }
+        set old_master [lindex [dict get $census $name] 0]
+        if {[$master getName] ne $old_master} {
+            $inst swapMaster [[ord::get_db] findMaster $old_master]
+            incr resized
+        }
+        set old_pins [dict get $connections $name]
+        if {[instance_connections $inst] ne $old_pins} {
+            foreach pin $old_pins {
+                lassign $pin mterm net_name
+                set iterm [$inst findITerm $mterm]
+                set net [$iterm getNet]
+                if {($net eq "NULL" ? "" : [$net getName]) eq $net_name} continue
+                if {$net ne "NULL"} {
+                    $iterm disconnect
+                }
+                if {$net_name ne ""} {
+                    $iterm connect [$block findNet $net_name]
+                }
+            }
+            incr reconnected
+        }
+    }
+    if {$count != [dict size $connections]} {
+        error "b0: repair_timing removed cells, which the guard cannot take back"
+    }
+    sta::delays_invalid
+    return [format "taken back (%.2f to %.2f ps): %d sizes and %d cells' connections restored, %.2f ps" \
+                $slack_before $slack_after $resized $reconnected [corner_slack slow max]]
 }
 
 # ----------------------------------------------------------------------------
@@ -249,10 +323,26 @@ dict set counts buffer_percent_each [format %.3f $buffer_pct]
 # Setup repair after the swaps only sizes cells and swaps like pins. Its
 # buffering builds trees from the global routes, which a routed database
 # holds only for the nets of its last repair (RSZ-0074).
-if {[corner_slack slow max] < $setup_margin_ps} {
+set setup_before_repair [corner_slack slow max]
+if {$setup_before_repair < $setup_margin_ps} {
+    set connections_swapped [connection_census $block]
     repair_timing -setup -setup_margin $setup_margin_ps -sequence "sizeup,swap" \
         -skip_last_gasp -max_utilization 80
+    dict set counts setup_repair [keep_better_repair $block $census_swapped $connections_swapped \
+                                      $setup_before_repair]
+} else {
+    dict set counts setup_repair "not run"
 }
+
+# The A0 stage's repair of clock gate enables that come over long wires. The
+# gates themselves are in the frozen tree, so only their enables are
+# repeated; each repeater counts as an added instance.
+set enable_repeats 0
+if {$buffer_room > 0} {
+    set enable_repeats [repeat_gate_enables b0_round${round} $setup_margin_ps]
+    sta::delays_invalid
+}
+dict set counts enable_repeats $enable_repeats
 if {min([corner_slack fast min], [corner_slack slow min]) < $hold_margin_ps && $buffer_room > 0} {
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $buffer_pct -max_utilization 80
 }

@@ -39,8 +39,16 @@ A round works in the order below. The settings of each level are in
    of the cells. A swap keeps the footprint, the pins and every wire, so
    no routing follows and the extracted parasitics stay valid.
 4. Only if setup still misses, ``repair_timing`` sizes cells and swaps
-   like pins, and only if hold misses does it add hold buffers. SLVT cells
-   are then left out, and buffers are held to the touch budget.
+   like pins. Its sizes and pin swaps are taken back when the worst setup
+   slack after it is below the one before it (since the twelfth pass; on
+   trial T1 of the top it had taken a clock gate enable from -4.0 to
+   -9.2 ps and kept it). ``repair_timing`` drops the wires of every net
+   that it touches, so those nets are routed again whether its changes
+   are kept or taken back (probes P1 and W1 of the twelfth pass). A clock
+   gate enable that still misses over more than 40 um of wire gets a
+   repeater halfway, as in the A0 ECO stage; the gate itself stays frozen. Only if hold misses does ``repair_timing``
+   add hold buffers. SLVT cells are then left out, and buffers are held to
+   the touch budget.
 5. Changed cells are legalized with every other cell locked. The nets of
    added, moved and resized cells are routed incrementally, with the
    non-default rules of the untouched clock nets held off (section 3).

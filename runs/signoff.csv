@@ -38,18 +38,18 @@ ldec_recon,bench_symbol_write_latency,5
 ldec_recon,bench_tile_cycles,778916
 ldec_recon,bench_workload_end_ns,731146
 ldec_recon,bench_workload_start_ns,9868
-ldec_recon,cell_area_um2,5700.74
+ldec_recon,cell_area_um2,5694.88
 ldec_recon,core_area_um2,8869.42
 ldec_recon,die_area_um2,9317.76
 ldec_recon,excepted_endpoints,0
 ldec_recon,exceptions,4
-ldec_recon,hold_slack_ns,0.00746
+ldec_recon,hold_slack_ns,0.008052
 ldec_recon,period_ns,0.926
-ldec_recon,power_mw,5.41791
-ldec_recon,setup_slack_ns,0.053861
-ldec_recon,synth_cells,34135
-ldec_recon,timed_endpoints,20406
-ldec_recon,wire_length_um,237113
+ldec_recon,power_mw,5.372
+ldec_recon,setup_slack_ns,0.067035
+ldec_recon,synth_cells,34059
+ldec_recon,timed_endpoints,20402
+ldec_recon,wire_length_um,239151
 ldec_recon_b0,bench_lane_macs,24
 ldec_recon_b0,bench_symbol_write_latency,5
 ldec_recon_b0,bench_tile_cycles,778916

@@ -1,0 +1,103 @@
+===================================================================
+Twelfth pass: rebuild on a new machine (R14), B0 round guard
+===================================================================
+
+This record covers the runs from commit 5ead588 on: every level built
+again from synthesis on a new build machine (run R14), the sign-offs of
+the partitions at both clock rates, a guard and an enable repair in the B0
+round with the probes that tested them, and the top of R14.
+
+1. Rebuild (run R14)
+====================
+
+The build machine was replaced, and its build folder started empty. Every
+level was built from synthesis with the flow of this pass: the lane at 8
+threads and the reconstruction unit at 6, side by side (``make
+NUM_CORES=8 gds-ldec_lane abstract-ldec_lane`` and ``make NUM_CORES=6
+gds-ldec_recon abstract-ldec_recon``), then the top at 8 threads (``make
+NUM_CORES=8 gds-ldec_top``). The only flow change before the partitions'
+ECO stage moved two procedures unchanged into a file of their own
+(section 2), which the ECO stage sources.
+
+- The lane's ECO database has the checksum of R13's lane (``47e39a0``),
+  so sign-off S19 (A0) describes it; its global route read -8.0 ps and
+  -0.7 ps (FF), as in R12 and R13.
+- The unit's global route repeats R13's figures (setup +76.9 ps, hold
+  +9.0 ps at FF, 34,488 placed cells, SLVT 26.4%); its ECO database has the
+  checksum ``2ff9155``. R13's unit had no sign-off (its sign-offs ended
+  with the old machine), so it was signed off here (section 3).
+- Both partitions took about 95 minutes from synthesis to their views.
+
+2. B0 round: guard and enable repair
+====================================
+
+2.1 Changes
+-----------
+
+Trial T1 (``eleventh_pass.rst``, section 6) left two open items in
+``eco/round.tcl``: ``repair_timing`` had made the worst setup slack worse
+(-4.0 to -9.2 ps) and the round kept it, and the round had no repair for
+clock gate enables, which the A0 ECO stage has.
+
+- After ``repair_timing -setup`` the round compares the worst setup slack
+  with the one before it. If it is lower, every size and pin connection
+  that the repair changed is restored from a census taken before it, and
+  the report says so (``setup_repair``).
+- An enable of a clock gate that still misses the setup margin over more
+  than 40 um of wire gets a repeater halfway, with the A0 stage's
+  procedure. The procedure and the buffer placer moved unchanged from
+  ``flow/scripts/eco.tcl`` to ``flow/scripts/eco_repeaters.tcl``, which
+  both stages source; the only addition is that a gate marked dont-touch
+  (the B0 round freezes the tree, clock gates included) is released for
+  the reconnection of its enable and marked again. The gate keeps its
+  cell, place and clock connection.
+
+2.2 Probes
+----------
+
+=====  ===========================================================  ===============================================
+Run    What                                                         Result
+=====  ===========================================================  ===============================================
+P1     Round 1 on the lane's A0 database at 0.893 ns from a copy    the guard took back 3 sizes and one pin swap;
+       of ``eco/round.tcl`` whose guard always takes back, in a     93 threshold swaps stayed; 0 cells added or
+       scratch folder, 4 threads                                    moved; 15 nets still lost their wires and were
+                                                                    routed again (0 violations); setup -2.53 ps
+                                                                    after extraction, against +7.80 ps with the
+                                                                    repair kept
+W1     Lane A0 database in OpenROAD: a Tcl ``swapMaster``, an       the Tcl edits keep every wire; the repair
+       input pin disconnected and connected again, then             resized 439 cells and left 873 nets without
+       ``repair_timing -sequence sizeup`` with a 30 ps margin       wires
+=====  ===========================================================  ===============================================
+
+P1 shows the guard's take-back path: it restores the cells, and the round
+goes on to a clean incremental route. W1 shows why the router still ran in
+P1 and in T1: ``repair_timing`` drops the wires of the nets that it
+touches, and a take-back cannot restore them. On the top this means that
+any round in which ``repair_timing`` resizes a cell starts the detailed
+router, which on T1 took 31 GB at 4 threads; the top's rounds are to run
+with nothing else on the machine.
+
+The lane's B0 rounds with the new round (``make NUM_CORES=4
+eco-b0-ldec_lane``) kept the repair (``setup_repair kept (-8.15 to 8.20
+ps)``), added no enable repeater and wrote the same figures as R13's
+rounds: round 1 setup -23.85 to +7.80 ps with 93 swaps, 96 resized and 2
+moved cells, 15 nets rerouted and 0 violations; round 2 two more swaps, to
++8.22 ps.
+
+3. Sign-offs
+============
+
+=====  ================  =======  ==============================================================
+Run    Level             Verdict  Result
+=====  ================  =======  ==============================================================
+S21    recon (R14)       PASS     ``make NUM_CORES=3 signoff-ldec_recon``: 27 checks pass;
+                                  setup +67.0 ps (SS), hold +8.1 ps (FF), static drop 0.21%,
+                                  clock-pin slew 38.7 ps, mutants 30/30 and 19/20, lines and
+                                  branches 100%; then scan PASS (1 chain, 4,986 flops), SLVT
+                                  22.89%, clock metrics (mean 288.1 ps, spread 47.4 ps, SS)
+=====  ================  =======  ==============================================================
+
+4. Top (run R14)
+================
+
+Not yet reached at this commit.
