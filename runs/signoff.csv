@@ -55,18 +55,18 @@ ldec_recon_b0,bench_symbol_write_latency,5
 ldec_recon_b0,bench_tile_cycles,778916
 ldec_recon_b0,bench_workload_end_ns,731146
 ldec_recon_b0,bench_workload_start_ns,9868
-ldec_recon_b0,cell_area_um2,5700.74
+ldec_recon_b0,cell_area_um2,5694.88
 ldec_recon_b0,core_area_um2,8869.42
 ldec_recon_b0,die_area_um2,9317.76
 ldec_recon_b0,excepted_endpoints,0
 ldec_recon_b0,exceptions,4
-ldec_recon_b0,hold_slack_ns,0.00746
+ldec_recon_b0,hold_slack_ns,0.008052
 ldec_recon_b0,period_ns,0.893
-ldec_recon_b0,power_mw,5.60735
-ldec_recon_b0,setup_slack_ns,0.042311
-ldec_recon_b0,synth_cells,34135
-ldec_recon_b0,timed_endpoints,20406
-ldec_recon_b0,wire_length_um,237113
+ldec_recon_b0,power_mw,5.55982
+ldec_recon_b0,setup_slack_ns,0.034035
+ldec_recon_b0,synth_cells,34059
+ldec_recon_b0,timed_endpoints,20402
+ldec_recon_b0,wire_length_um,239151
 ldec_top,bench_lane_macs,24
 ldec_top,bench_symbol_write_latency,5
 ldec_top,bench_tile_cycles,778916

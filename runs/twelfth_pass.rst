@@ -95,7 +95,23 @@ S21    recon (R14)       PASS     ``make NUM_CORES=3 signoff-ldec_recon``: 27 ch
                                   clock-pin slew 38.7 ps, mutants 30/30 and 19/20, lines and
                                   branches 100%; then scan PASS (1 chain, 4,986 flops), SLVT
                                   22.89%, clock metrics (mean 288.1 ps, spread 47.4 ps, SS)
+S22    recon (B0, R14)   OPEN     ``make NUM_CORES=3 signoff-b0-ldec_recon``: both rounds wrote
+                                  the A0 database through (setup +34.04 ps, hold +8.05 ps in
+                                  the round's reading); 27 checks pass at 0.893 ns: setup
+                                  +34.0 ps, hold +8.1 ps, static drop 0.22%; ``frozen`` stops
+                                  with 'frozen.start is the final layout itself', the
+                                  ``tool:`` row tried again as the guide asks; then the frozen
+                                  check (0 instances changed in either round), SLVT 22.89%
+                                  and scan PASS
+S23    lane (B0, R14)    PASS     ``make NUM_CORES=3 signoff-b0-ldec_lane`` on the rounds of
+                                  section 2: 29 checks pass at 0.893 ns; setup +8.2 ps (SS),
+                                  hold +7.3 ps (FF), static drop 0.83%, clock-pin slew
+                                  43.0 ps; frozen figures 0 added, 2 moved, 98 resized; then
+                                  the frozen check PASS, SLVT 12.69%, scan PASS (6,411 flops)
 =====  ================  =======  ==============================================================
+
+The lane's A0 database is R13's (same checksum), so sign-off S19 of the
+eleventh pass describes it and was not run again.
 
 4. Top (run R14)
 ================
