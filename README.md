@@ -11,33 +11,25 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
 ![ldec_top after routing and ECO (run R12)](runs/ldec_top_route.png)
 
-**Status: at commit bfc7e8d the partitions are SIGNOFF PASS and the top is
-not signed off (one slew pin); commit 4d1d51c then changed the RTL of the
-unit and the top again, and no level is built on it yet.** The design is built at
-`LANE_CIN = 6` (24 MACs a lane). Commit e7562b0 moved the entropy symbol
-input register from the reconstruction unit to the top, beside the east
-pins, because flat timing of the routed hierarchy had missed on that input
-in runs F3 to F5 (-8.7 ps at best); the unit now takes the registered beat
-on `sym_valid` and `sym_data`, in the same cycle as before (proof Q2,
-`make equiv-east`; latency 5). Every level was then built again from
-synthesis on a new build machine (run R12, `runs/tenth_pass.rst`):
-`ldec_lane` repeats run R4 exactly and is **SIGNOFF PASS** (S14: setup
-+9.7 ps, hold +7.9 ps, static drop 0.80%), and `ldec_recon` is **SIGNOFF
-PASS** (S13: setup +53.9 ps, hold +7.5 ps, static drop 0.20%). The top of
-R12 is routed through its ECO rounds; its sign-off S17 meets setup
-(+7.1 ps at SS) and hold (+7.5 ps at FF) and passes DRC, LVS, IR drop
-(0.76%), clocks and every function check, but one pin is over the slew
-limit (0.32 ns on `u_broadcast/_4956_/Y`), so the top is not signed off
-(SIGNOFF FAIL, 28 checks passed; routing passes too). Flat timing of
-the new hierarchy (F6) misses one path at 0.926 ns: `ent_idx_ready` into
-the unit, by 4.8 ps. The top's last sign-off, S11 on run
-R11 (every check passed, setup +2.1 ps, hold +3.5 ps), was on the RTL of
-commit 500fc61, before the register moved, and its database was lost with
-the old build machine, so it no longer describes this commit. At 0.893 ns
-(B0) the lane is SIGNOFF PASS (S16: setup +8.2 ps, hold +7.9 ps); the
-reconstruction unit needs no change there (setup +42.3 ps) and is OPEN on
-one `tool:` row, since signoff will not compare a database with itself
-(S15; also B2, S7, S9c, S11a). The top has no B0 database yet.
+**Status: at this commit the partitions are SIGNOFF PASS at 1.08 GHz and
+the top is not signed off.** The design is built at `LANE_CIN = 6` (24 MACs a
+lane). The build machine was replaced again, and every level was built
+from synthesis (run R14, `runs/twelfth_pass.rst`) on the RTL of commit
+20cba9f, whose unit arms its east assertions after two reset edges in a
+row (`runs/eleventh_pass.rst`, section 3) and whose top holds the index
+sent flag beside the east pins (commit 4d1d51c). `ldec_lane` repeats run
+R13 exactly and is **SIGNOFF PASS** (S19: setup +9.2 ps, hold +7.6 ps,
+static drop 0.80%); `ldec_recon` is **SIGNOFF PASS** (S21: setup +67.0
+ps, hold +8.1 ps, static drop 0.21%). At 0.893 ns (B0) the lane is
+**SIGNOFF PASS** (S23: setup +8.2 ps, hold +7.3 ps) and the reconstruction
+unit needs no change (setup +34.0 ps) and is OPEN on one `tool:` row,
+since signoff will not compare a database with itself (S22; also B2, S7,
+S9c, S11a, S15). The top of R14 was still in its flow when this status
+was written (section 4 of `runs/twelfth_pass.rst`); the top's last
+sign-off, S17 on run R12, met setup (+7.1 ps) and hold (+7.5 ps) and every
+check but one slew pin, on the unit pins of commit e7562b0, so no top
+sign-off describes this commit. Flat timing of the new hierarchy has not
+been run. The top has no B0 database yet.
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -45,7 +37,10 @@ for the three paths that run R3 named, and the symbol writer gained its own
 reset register (`runs/rtl_after_freeze_s5.rst`). Commit 2d1bf91 left
 `ent_idx_ready` one gate before one flop (run R8), and commit e7562b0 moved
 the entropy symbol input register to the top for the flat-timing miss of
-runs F3 to F5 (`runs/tenth_pass.rst`).
+runs F3 to F5 (`runs/tenth_pass.rst`). Commit 4d1d51c moved the index
+sent flag to the top beside the east pins for flat run F6's miss on
+`ent_idx_ready`, and commit 20cba9f changed only when the unit's
+assertions arm (`runs/eleventh_pass.rst`).
 
 ## Targets and measured results
 
@@ -61,26 +56,26 @@ design at this commit is not signed off on any of them.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Tile cycles at 32 MACs a lane | at most 640,000 | 584,187 (778,916 at 24 MACs) | S5 (32 MACs); B12, S13, S14 (24 MACs) |
-| Symbol-to-write latency | at most 9 cycles | 5 | B12, S13, S14, every bench run |
-| Lane setup and hold, 0.926 ns | met | setup +9.7 ps (SS), hold +7.9 ps (FF); SIGNOFF PASS | S14 (R12) |
-| Reconstruction unit setup and hold | met | +53.9 ps, +7.5 ps; SIGNOFF PASS | S13 (R12) |
-| Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.9 ps, SIGNOFF PASS; recon +42.3 ps, +7.5 ps, OPEN on a `tool:` row | S16, S15 (R12b) |
+| Tile cycles at 32 MACs a lane | at most 640,000 | 584,187 (778,916 at 24 MACs) | S5 (32 MACs); S21, S23 (24 MACs) |
+| Symbol-to-write latency | at most 9 cycles | 5 | S21, S22, S23, every bench run |
+| Lane setup and hold, 0.926 ns | met | setup +9.2 ps (SS), hold +7.6 ps (FF); SIGNOFF PASS | S19 (R13 = R14, commit 20cba9f) |
+| Reconstruction unit setup and hold | met | +67.0 ps, +8.1 ps; SIGNOFF PASS | S21 (R14, commit b4d5939) |
+| Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.3 ps, SIGNOFF PASS; recon +34.0 ps, +8.1 ps, OPEN on a `tool:` row | S23, S22 (R14, commit b4d5939) |
 | Top setup and hold | met | setup +7.1 ps at SS, hold +7.5 ps at FF | S17 (R12) |
 | Top slew | at most 320 ps | 1 pin over, `u_broadcast/_4956_/Y` at 0.32 ns (pending row) | S17 (R12) |
 | Flat timing, func (`LANE_CIN` 6) | met, every partition edge | setup -4.8 ps (slow, `ent_idx_ready` into the unit), hold +7.5 ps (fast); -31.2 ps setup at 0.893 ns; R11: -8.7 ps on `ent_sym_data` | F6, F6b (R12), F5 (R11), `runs/flat_timing_*.rpt` |
-| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.98%, 11.09% | S14, S13, R12 (`make metrics-final`) |
+| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.89%; top 11.09% on R12 | S19, S21 (R14); R12 (`make metrics-final`) |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R12, S14 |
-| Reconstruction unit utilization | 58% | 58.9% placed, 64.8% routed; 9,318 um2 against 9,400 | R12, S13 |
+| Reconstruction unit utilization | 58% | 58.8% placed, 64.7% routed; 9,318 um2 against 9,400 | R14, S21 |
 | Top outline | 2.5:1 | 705.0 x 282.1 um (2.5:1) | R3 |
 | Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 37,100, 34,560, 30,251 | R12 placement |
-| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S13, S14, V5 |
-| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S14, S13, V5 |
-| Scan chains shift | every chain | lane 6,411 flops, recon 4,987, top 36,781 over 7 chains | S14, S13, SC6 (R12), `make scan-check` |
-| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.7 ps mean, 88.7 ps spread; recon 285.4, 43.6; top registers 585.2, 92.5 flat, lanes -5.0 to +8.5 ps and unit -11.6 ps against the top's mean | S14, S13, CM6 (R12), `runs/clock_metrics_*.rpt` |
-| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 23.8 ps; top 43.8 ps on R11 | S14, S13, S11 (R11) |
-| Static IR drop, DRC, LVS (recon) | 1%, clean | 0.20%; pass | S13 |
-| Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S14 |
+| Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S21, S19, V5 |
+| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S19, S21, V5 |
+| Scan chains shift | every chain | lane 6,411 flops, recon 4,986, top 36,781 over 7 chains (R12) | S19, S21, SC6 (R12), `make scan-check` |
+| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.7 ps mean, 88.7 ps spread; recon 288.1, 47.4; top registers 585.2, 92.5 flat, lanes -5.0 to +8.5 ps and unit -11.6 ps against the top's mean (R12) | S19, S21, CM6 (R12), `runs/clock_metrics_*.rpt` |
+| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 38.7 ps; top 43.8 ps on R11 | S19, S21, S11 (R11) |
+| Static IR drop, DRC, LVS (recon) | 1%, clean | 0.21%; pass | S21 (R14) |
+| Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S19 (R13 = R14) |
 | Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% VDD, 0.74% VSS with the committed bumps; DRC, LVS and routing pass | S17 (R12) |
 
 ## Tools
