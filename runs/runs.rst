@@ -507,6 +507,33 @@ T1     top (R12)    \-       B0 round 1 on a copy: 136 threshold swaps, one cloc
                              stopped for lack of memory in detailed routing
 =====  ===========  =======  ===========================================================
 
+1.15 Rebuild on a new machine and B0 round guard (R14)
+------------------------------------------------------
+
+The build machine was replaced, so every level was built again from
+synthesis (lane 8 threads, unit 6, top 8) on the flow of commit b4d5939,
+whose B0 round guards ``repair_timing`` and repeats slow clock gate
+enables. The record ``twelfth_pass.rst`` gives the stage figures, the
+probes and the top's run.
+
+=====  ===========  =======  ===========================================================
+Run    Level        Verdict  Result
+=====  ===========  =======  ===========================================================
+\-     lane (R14)   \-       same ECO database as R13 (checksum 47e39a0), so S19 stands
+S21    recon (R14)  PASS     whole run, ``-j 3 --record``: setup +67.0 ps, hold +8.1 ps,
+                             static drop 0.21%; scan 4,986 flops, SLVT 22.89%
+S22    recon (B0)   OPEN     R14, both rounds write through: 27 checks pass (setup +34.0
+                             ps, hold +8.1 ps at 0.893 ns); ``frozen`` stops (tool row)
+S23    lane (B0)    PASS     R14 with the guarded round: setup +8.2 ps, hold +7.3 ps at
+                             0.893 ns, drop 0.83%; frozen check, SLVT 12.69% and scan
+P1     lane (B0)    \-       round 1 with the guard forced to take back: 3 sizes and a
+                             pin swap restored, 15 nets routed again, 0 violations
+W1     lane (A0)    \-       ``repair_timing`` drops the wires of the nets it touches;
+                             Tcl master swaps and pin reconnections keep them
+\-     top (R14)    \-       global route -17.7 ps (TNS -541.8 ps), hold -28.8 ps (FF),
+                             no overflow; detailed route 0 violations
+=====  ===========  =======  ===========================================================
+
 2. Function runs
 ================
 
@@ -597,6 +624,8 @@ Q3    4d1d51c   ``make equiv-east`` with the east index          proved against 
 B14   4d1d51c   ``signoff run ... --only design,bench`` (top)    10 of 10 runs pass, tile_cycles 778,916, latency 5
 V6    4d1d51c   ``signoff run ... --only coverage,mutants``,     100% lines and branches; top 30/30, 18/20; recon
                 top and recon                                    30/30, 19/20 (survivor 101)
+C11   2bc71f9   ``.ci/run`` in a fresh clone, empty ``HOME``,    22 passed, 0 failed in about 31 minutes beside
+                ``NUM_CORES=4``                                  R14's top routing; mutants pass at every level
 ====  ========  ===============================================  =================================================
 
 A star marks sources that held the symbol writer's reset register before

@@ -116,4 +116,35 @@ eleventh pass describes it and was not run again.
 4. Top (run R14)
 ================
 
+The top was built from its floorplan on R14's partitions at 8 threads
+(``make NUM_CORES=8 gds-ldec_top``, started at 05:19 UTC). It is the first
+top on the RTL of commits 4d1d51c and 20cba9f that passed global route
+(R13a stopped there, R13 ended with the old machine).
+
+=====  ==========  ==========  ==========  ==========  ========  ======  ========  ========
+Run    Stage       Setup (ps)  TNS (ps)    Hold (ps)   Overflow  DRC     Cells     SLVT
+=====  ==========  ==========  ==========  ==========  ========  ======  ========  ========
+R14    placement   +13.9       0           \-          \-        \-      30,017    13.4%
+R14    clock tree  +1.2        0           -4.4 (FF)   \-        \-      \-        \-
+R14    global      -17.7       -541.8      -28.8 (FF)  0         \-      \-        \-
+R14    detailed    \-          \-          \-          \-        0       \-        \-
+=====  ==========  ==========  ==========  ==========  ========  ======  ========  ========
+
+Global route is 36.8 ps better than R13a's (-54.5 ps) and 13.3 ps better
+than R12's (-31.0 ps), within the guide's 20 ps for starting detailed
+routing, with no overflow (8.3% of the routing resource used). Its worst
+setup path is the weight dealer's input gate enable, ``wgt_valid`` into
+``u_weight_dealer/u_in_gate/u_icg`` (-17.7 ps); then the dealer's lane data
+into the broadcast's bank 3 (-15.9 to -18.3 ps) and the gather's
+``product_shift_q`` into ``value_q`` (-12.7 ps). The hold miss is the
+broadcast's ``select_data_q`` into bank 3 (-28.8 ps at FF). All these are
+the ECO stage's classes on R12 as well. Detailed routing ended with no
+violation after its stubborn-tile iterations (97 minutes, beside
+sign-offs and a CI run).
+
+The ECO stage's figures follow in section 4.1 as far as the run reached.
+
+4.1 ECO stage
+-------------
+
 Not yet reached at this commit.
