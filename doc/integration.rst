@@ -125,20 +125,19 @@ pin so that the pin arrival plus the partition's own insertion delay lands
 on the mean of the top's registers. A partition's insertion delay is the
 mean latency of its registers behind its clock pin, midway between the
 early and the late arrival, as each abstract session writes it
-(``LEVEL_CORNER.latency``). The table below gives it for the lane of run
-R4 and the reconstruction unit of run R8, as their abstract stages wrote
-it.
+(``LEVEL_CORNER.latency``). The table below gives it for the lane and
+the reconstruction unit of run R14, as their abstract stages wrote it.
 
 ==============  ==========  ==========  ==========  ======
 Level           SS (ps)     TT (ps)     FF (ps)     Run
 ==============  ==========  ==========  ==========  ======
-``ldec_lane``   248.6       186.3       151.4       R4
-``ldec_recon``  207.3       157.9       130.0       R8
+``ldec_lane``   248.8       186.4       151.5       R14
+``ldec_recon``  207.6       158.0       130.0       R14
 ==============  ==========  ==========  ==========  ======
 
 The late arrival at the registers, counted with the clock port's driving
-cell, spreads over 88.7 ps in the lane and 48.4 ps in the reconstruction
-unit at SS (``runs/clock_metrics_ldec_lane.rpt`` and
+cell, spreads over 88.8 ps in the lane (R13, the same database as R14)
+and 47.4 ps in the reconstruction unit (R14, sign-off S21) at SS (``runs/clock_metrics_ldec_lane.rpt`` and
 ``runs/clock_metrics_ldec_recon.rpt``). The lane's figures rest on the
 SRAMs' typical model and are estimates.
 
@@ -303,9 +302,8 @@ Level           Edge    Layers       Pins    Ports
 ==============  ======  ===========  ======  ============================================
 
 The north pins are on M7 because they cross the lanes, whose supply straps
-run on M6. The partitions' counts are those of their pin files. The top's
-counts follow from its port list, since ``doc/pins/ldec_top.pins`` is not
-written yet: the top's floorplan has not been built at the present commit.
+run on M6. The counts are those of the pin files in ``doc/pins/``, which
+``make pin-order`` writes from each level's routed database.
 
 6. Power
 ========
@@ -317,10 +315,10 @@ measured drops.
 ==============  ======  ==========================================  ==============
 Level           Share   Measured (worst rail)                       Run
 ==============  ======  ==========================================  ==============
-``ldec_lane``   1%      0.80% on VSS (5.61 mV), at a clock buffer   S4
-``ldec_recon``  1%      0.23% on VSS (1.64 mV), at a clock buffer   S4
-``ldec_top``    2%      not measured at ``LANE_CIN`` 6, because     \-
-                        the top has not been routed at that size
+``ldec_lane``   1%      0.80% on VSS, at a clock buffer             S19 (R13)
+``ldec_recon``  1%      0.21% on VSS (1.50 mV), at a clock buffer   S21 (R14)
+``ldec_top``    2%      0.76% on VDD, 0.74% on VSS (run R12, on     S17 (R12)
+                        the unit pins of commit e7562b0)
 ==============  ======  ==========================================  ==============
 
 The drops of the lane and the top rest on the SRAM power estimates of
@@ -384,19 +382,19 @@ model and are estimates.
 ======  ==============  ==================  =============  =============  ==============
 Bin     Level           Verdict             Setup (ps)     Hold (ps)      Run
 ======  ==============  ==================  =============  =============  ==============
-A0      ``ldec_lane``   PASS                +9.7 (est.)    +7.9 (est.)    S5 (R4)
-A0      ``ldec_recon``  PASS                +25.6          +5.7           S5 (R8)
-A0      ``ldec_top``    see below           +2.1 (est.)    +3.5 (est.)    S11 (R11)
-B0      ``ldec_lane``   PASS                met (est.)     met (est.)     B1
-B0      ``ldec_recon``  OPEN (``tool:``)    +14.1          +5.7           B2
+A0      ``ldec_lane``   PASS                +9.2 (est.)    +7.6 (est.)    S19 (R13)
+A0      ``ldec_recon``  PASS                +67.0          +8.1           S21 (R14)
+A0      ``ldec_top``    see below           +7.1 (est.)    +7.5 (est.)    S17 (R12)
+B0      ``ldec_lane``   PASS                +8.2 (est.)    +7.3 (est.)    S23 (R14)
+B0      ``ldec_recon``  OPEN (``tool:``)    +34.0          +8.1           S22 (R14)
 B0      ``ldec_top``    not built           not measured   not measured   \-
 ======  ==============  ==================  =============  =============  ==============
 
-Sign-off S11 of the top passed every check. Its verdict was SIGNOFF FAIL
-only because two pending rows, for the setup and slew misses of S10, no
-longer named a failure, and they were removed. Run S12 repeats the whole
-sign-off without them (``runs/runs.rst``). Flat timing across the
-partition edges (F5) still misses the entropy symbol inputs into the unit
-by 8.7 ps, so A0 is not closed on that item. The B0 rounds have run on the
-partitions only; the top has no B0 database.
+The top's last sign-off, S17 on run R12, met setup and hold and every
+check but one slew pin (0.32 ns against 320 ps), on the unit pins of
+commit e7562b0, before the index sent flag moved to the top (commit
+4d1d51c). The top of run R14 on the present RTL has not been signed off,
+and flat timing of its hierarchy has not been run, so A0 is not closed at
+the top. The B0 rounds have run on the partitions only; the top has no B0
+database.
 ``signoff/pending`` lists every open item with its figure.

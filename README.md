@@ -72,7 +72,7 @@ design at this commit is not signed off on any of them.
 | Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S21, S19, V5 |
 | Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S19, S21, V5 |
 | Scan chains shift | every chain | lane 6,411 flops, recon 4,986, top 36,781 over 7 chains (R12) | S19, S21, SC6 (R12), `make scan-check` |
-| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.7 ps mean, 88.7 ps spread; recon 288.1, 47.4; top registers 585.2, 92.5 flat, lanes -5.0 to +8.5 ps and unit -11.6 ps against the top's mean (R12) | S19, S21, CM6 (R12), `runs/clock_metrics_*.rpt` |
+| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.9 ps mean, 88.8 ps spread; recon 288.1, 47.4; top registers 585.2, 92.5 flat, lanes -5.0 to +8.5 ps and unit -11.6 ps against the top's mean (R12) | S19, S21, CM6 (R12), `runs/clock_metrics_*.rpt` |
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 38.7 ps; top 43.8 ps on R11 | S19, S21, S11 (R11) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.21%; pass | S21 (R14) |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S19 (R13 = R14) |
