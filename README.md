@@ -125,29 +125,20 @@ rerun when the content of their inputs changes.
 
 ## Open items
 
-From runs R11 and R12 and sign-offs S11 to S16 (`runs/ninth_pass.rst`,
-`runs/tenth_pass.rst`):
+From runs R13 and R14 and sign-offs S18 to S23 (`runs/eleventh_pass.rst`,
+`runs/twelfth_pass.rst`):
 
-- The top at this commit is not signed off. Run R12 rebuilt it on the
-  current RTL; its global route read setup -31.0 ps (430 endpoints in the
-  gather unit, from `product_shift_q` into the channel store, a path that
-  misses by 20.1 ps already at placement with ideal clocks). The ECO
-  stage's first run stopped with GRT-0703 when setup repair removed a
-  buffer next to a net that the round had just made; the stage now
-  repairs without buffer removal, and its two rounds took the top to
-  setup +8.4 ps and hold +8.0 ps at FF (the flow's final report). Its
-  sign-off S17 meets setup (+7.1 ps) and hold (+7.5 ps) but has one slew
-  pin at 0.32 ns over the limit (`signoff/pending`); every other check
-  passes.
-- Flat timing (F6, on R12) misses `ent_idx_ready` into the unit by 4.8 ps
-  at 0.926 ns, so the design is not closed on that item. The east symbol
-  register removed the symbol inputs' miss; `ent_idx_ready` has the same
-  window (the budget's 35% with whole-tree OCV). Commit 4d1d51c moves the
-  index sent flag to the top beside the east pins (proof and bench pass,
-  `runs/tenth_pass.rst`, section 6), but the unit and the top have not
-  been built on it, so every layout figure above is R12's, on the RTL of
-  commit e7562b0, and `doc/pins/ldec_recon.pins` still lists R12's pins.
-  At 0.893 ns (F6b) flat setup is -31.2 ps.
+- The top at this commit is not signed off. Run R14 built it on the
+  present RTL: global route read setup -17.7 ps and hold -28.8 ps at FF
+  with no overflow, and detailed routing ended clean; the ECO stage and
+  the top's sign-off, flat timing, scan shift and clock metrics of R14 are
+  in `runs/twelfth_pass.rst` as far as they were reached. The slew row of
+  `signoff/pending` (R12's S17, one pin at 0.32 ns) stays until a top
+  sign-off on the ECO stage's 97% slew margin (commit f1873c4) reads it.
+- Flat timing (DR-13) was last run on R12 (F6: `ent_idx_ready` into the
+  unit -4.8 ps at 0.926 ns, -31.2 ps at 0.893 ns). Commit 4d1d51c moved
+  the index sent flag to the top for it; the hierarchy of R14 is the first
+  on that RTL.
 - The top's own registers spread over 92.5 ps at SS on R12 (flat clock
   metrics, CM6) against the aim of 60 ps; this was not worked on after
   R3's tree.
@@ -155,9 +146,18 @@ From runs R11 and R12 and sign-offs S11 to S16 (`runs/ninth_pass.rst`,
   reconstruction unit at 780 ps (deep setup repair); it has not occurred
   at any level's own period and is not handled.
 - B0: the top has no B0 database, and flat timing of the B0 hierarchy is
-  not run. The reconstruction unit's B0 sign-off is OPEN on a `tool:` row
-  (`signoff/pending`): with no change in either round, signoff refuses to
-  compare the B0 database with the A0 one, and `scripts/frozen_check.tcl`
-  stands in.
+  not run. The B0 round now keeps `repair_timing` only where it improves
+  the worst slack and repeats slow clock gate enables (probe P1), but it
+  has not run on a top database since trial T1. `repair_timing` drops the
+  wires of every net it touches (probe W1), so any round that resizes a
+  cell at the top starts the detailed router, which took 31 GB on T1: the
+  top's rounds must run alone on the machine. The reconstruction unit's
+  B0 sign-off is OPEN on a `tool:` row (`signoff/pending`): with no change
+  in either round, signoff refuses to compare the B0 database with the A0
+  one, and `scripts/frozen_check.tcl` stands in.
 - `make handoff` and release 1.0 wait for the top's A0 and B0 sign-off.
+  A clean-checkout `make signoff` is long on the 15-core build machine:
+  the partitions take about 95 minutes side by side, the top's flow about
+  5 hours at 8 threads, and each sign-off of the top about 100 minutes
+  (R14 and S17, `runs/twelfth_pass.rst`).
 - Mutants that survive are listed in `runs/runs.rst`, section 3.
