@@ -531,7 +531,9 @@ P1     lane (B0)    \-       round 1 with the guard forced to take back: 3 sizes
 W1     lane (A0)    \-       ``repair_timing`` drops the wires of the nets it touches;
                              Tcl master swaps and pin reconnections keep them
 \-     top (R14)    \-       global route -17.7 ps (TNS -541.8 ps), hold -28.8 ps (FF),
-                             no overflow; detailed route 0 violations
+                             no overflow; detailed route 0 violations; ECO round 1 kept
+                             (setup +8.9 ps, hold -9.8 ps at FF, 49 slew misses at the
+                             97% limit, 1,265 cells added, full reroute clean)
 =====  ===========  =======  ===========================================================
 
 2. Function runs

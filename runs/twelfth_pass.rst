@@ -147,4 +147,26 @@ The ECO stage's figures follow in section 4.1 as far as the run reached.
 4.1 ECO stage
 -------------
 
-Not yet reached at this commit.
+Round 1 read the routed database at -9.1 ps of setup and -30.5 ps of hold
+at FF, with 606 pins over the 97% slew limit (310.4 ps) and 40 register
+clock pins over the clock slew target. It added 1,265 cells (730 slew
+buffers in 508 nets, 69 hold buffers, leaf and net splits), resized 119,
+removed 6, and took two delay stages off each of lanes 0 and 1 and one off
+lanes 2 and 3, for 2.35% of the instances against the 3% budget. So many
+changes make the stage route every signal net again from the guides
+(5,213 s for the round, at 8 threads):
+
+===============================  ==========  ==========
+Figure (ECO stage's reading)     Before      After
+===============================  ==========  ==========
+Setup, SS (ps)                   -9.1        +8.9
+Hold, SS (ps)                    -17.3       +3.4
+Hold, FF (ps)                    -30.5       -9.8
+Slew misses (at 310.4 ps)        606         49
+Register clock pins over target  40          13
+Router violations                0           0
+===============================  ==========  ==========
+
+The round was kept. Round 2 started from its database at 09:26 UTC and was
+running when this record was committed; the hold miss at FF and the slew
+misses are its work.
