@@ -61,9 +61,9 @@ DR-11  minor     The hyperprior buffer holds one tile; an early   ``hyp_ready`` 
                  next-tile beat overwrites rows still read.       convolution block has read the hyperprior.       hyperprior source.
 DR-12  minor     A decoder that needs 15 indices of lookahead     Symbol ``k`` may come any time after index       Bench: slowest and fastest entropy returns.      pass (B2)
                  never finishes the last tile.                    ``k``; the decoder never waits for ``k+1``.
-DR-13  minor     The entropy pin-to-flop time is 296 ps at 1.08   Figures restated; partition clock pins           Flat timing over the routed levels at both       fail (F6) [3]
-                 GHz and 285 ps at 1.12 GHz, before the           advanced by their views' insertion delay.        clock rates.
-                 partition's own clock latency.
+DR-13  minor     The entropy pin-to-flop time is 296 ps at 1.08   Figures restated; partition clock pins           Flat timing over the routed levels at both       pass at 0.926
+                 GHz and 285 ps at 1.12 GHz, before the           advanced by their views' insertion delay.        clock rates.                                     ns (F7); 0.893
+                 partition's own clock latency.                                                                                                                     ns open [3]
 DR-14  minor     North ports cannot cross the lanes on M6,        North pins on M7.                                Floorplan check in CI (pin sides and layers).    pass (P4)
                  which carries the supply straps.
 DR-15  minor     SRAM hold buffers and scan-shift hold add        SRAM pin channels and block sizes reset from     Cell count and utilization after the first       recorded (P1)
@@ -94,8 +94,14 @@ register to the top, beside the east pins, so that the inputs end on a
 flop there and the path into the unit has a whole cycle. Flat timing of
 the rebuilt hierarchy (F6, run R12) meets the symbol inputs and misses the
 other entropy input, ``ent_idx_ready`` into the unit's index sent flag, by
-4.8 ps at 0.926 ns (-31.2 ps of setup at 0.893 ns, F6b), so the result
-stays fail (``runs/tenth_pass.rst``).
+4.8 ps at 0.926 ns (-31.2 ps of setup at 0.893 ns, F6b)
+(``runs/tenth_pass.rst``). Commit 4d1d51c moved the index sent flag to the
+top beside the east pins. Flat timing of run R14's hierarchy on that RTL
+(F7) meets every path across a partition edge at 0.926 ns (setup +7.6 ps
+and hold +2.5 ps over the whole design, the worst edge path into the unit
++168.6 ps of setup; ``runs/twelfth_pass.rst``), so the row passes at
+1.08 GHz. At 1.12 GHz it stays open until flat timing of the B0
+hierarchy is run; the top has no B0 database yet.
 
 3. Second review
 ==================

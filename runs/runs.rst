@@ -533,7 +533,13 @@ W1     lane (A0)    \-       ``repair_timing`` drops the wires of the nets it to
 \-     top (R14)    \-       global route -17.7 ps (TNS -541.8 ps), hold -28.8 ps (FF),
                              no overflow; detailed route 0 violations; ECO round 1 kept
                              (setup +8.9 ps, hold -9.8 ps at FF, 49 slew misses at the
-                             97% limit, 1,265 cells added, full reroute clean)
+                             97% limit, 1,265 cells added, full reroute clean); round 2
+                             kept (setup +9.2 ps, hold +2.5 ps at FF, 3 slew misses)
+F7     flat (R14)   PASS     0.926 ns: setup +7.6 ps, hold +2.5 ps; every partition edge
+                             met (first time on the routed hierarchy)
+SC7    top (R14)    PASS     ``make scan-check-ldec_top``: 7 chains, 36,781 flops
+CM7    flat (R14)   \-       top registers mean 586.0 ps, spread 66.9 ps (SS); lanes
+                             -2.5 to +7.2 ps and the unit -8.7 ps against the mean
 =====  ===========  =======  ===========================================================
 
 2. Function runs

@@ -167,6 +167,47 @@ Register clock pins over target  40          13
 Router violations                0           0
 ===============================  ==========  ==========
 
-The round was kept. Round 2 started from its database at 09:26 UTC and was
-running when this record was committed; the hold miss at FF and the slew
-misses are its work.
+The round was kept. Round 2 started from its database at 09:26 UTC. It
+added 175 cells (hold buffers and one leaf split) and resized 4, 0.30% of
+the instances, and again routed every signal net (4,992 s):
+
+===============================  ==========  ==========
+Figure (ECO stage's reading)     Before      After
+===============================  ==========  ==========
+Setup, SS (ps)                   +8.9        +9.2
+Hold, SS (ps)                    +3.4        +11.7
+Hold, FF (ps)                    -9.8        +2.5
+Slew misses (at 310.4 ps)        49          3
+Register clock pins over target  13          12
+Router violations                0           0
+===============================  ==========  ==========
+
+The round was kept. The three slew misses are at the ECO stage's 97%
+margin; whether any pin is over the cells' 320 ps limit is sign-off's
+reading, which was not run in this pass. The stage's two rounds took 170
+minutes, and the top's flow about 5 hours 35 minutes from its floorplan.
+
+4.2 Checks on R14's top
+-----------------------
+
+=====  ===================================  ====================================================
+Run    Command                              Result
+=====  ===================================  ====================================================
+F7     ``make flat-timing`` (0.926 ns)      func: setup +7.6 ps (SS), hold +2.5 ps (FF);
+                                            shift: hold +6.8 ps (FF); every partition edge
+                                            met (worst into the unit +168.6 ps setup, out of
+                                            it +90.2 ps; into the lanes +38.6 ps hold at FF);
+                                            0 unannotated nets (``runs/flat_timing_926.rpt``)
+SC7    ``make scan-check-ldec_top``         PASS: 7 chains, 36,781 flops, 8,459 shift cycles
+MF7    ``make metrics-final-ldec_top``      PASS: 39,931 cells, SLVT 10.99%, utilization 44.1%
+CM7    ``make clock-metrics-ldec_top``      top registers at SS: mean 586.0 ps, spread 66.9 ps
+       and ``clock-metrics-flat``           (R12: 92.5 ps); against the top's mean the lanes
+                                            sit -2.5 to +7.2 ps and the unit -8.7 ps
+=====  ===================================  ====================================================
+
+F7 is the first flat run of the routed hierarchy in which every path
+across a partition edge meets at 0.926 ns: the paths into the unit's
+index sent flag, which missed in F6 (-4.8 ps), now end on the top's
+register beside the east pins. The layout pictures in runs/ are R14's.
+The top's sign-off of R14 was not run in this pass (it takes about 100
+minutes), so the top is not signed off on this database.

@@ -9,7 +9,7 @@ talks to the entropy decoder and reconstructs each latent, and the top
 (`ldec_top`) holds the 12 buffer SRAMs, the sequencer and the register port.
 The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
-![ldec_top after routing and ECO (run R12)](runs/ldec_top_route.png)
+![ldec_top after routing and ECO (run R14)](runs/ldec_top_route.png)
 
 **Status: at this commit the partitions are SIGNOFF PASS at 1.08 GHz and
 the top is not signed off.** The design is built at `LANE_CIN = 6` (24 MACs a
@@ -24,12 +24,16 @@ ps, hold +8.1 ps, static drop 0.21%). At 0.893 ns (B0) the lane is
 **SIGNOFF PASS** (S23: setup +8.2 ps, hold +7.3 ps) and the reconstruction
 unit needs no change (setup +34.0 ps) and is OPEN on one `tool:` row,
 since signoff will not compare a database with itself (S22; also B2, S7,
-S9c, S11a, S15). The top of R14 was still in its flow when this status
-was written (section 4 of `runs/twelfth_pass.rst`); the top's last
+S9c, S11a, S15). The top of R14 is routed through its two ECO rounds
+(the flow reads setup +9.2 ps and hold +2.5 ps at FF, 3 pins at the
+ECO stage's 97% slew margin) but has no sign-off yet: the top's last
 sign-off, S17 on run R12, met setup (+7.1 ps) and hold (+7.5 ps) and every
 check but one slew pin, on the unit pins of commit e7562b0, so no top
-sign-off describes this commit. Flat timing of the new hierarchy has not
-been run. The top has no B0 database yet.
+sign-off describes this commit. Flat timing of R14's hierarchy (F7) meets
+every partition edge at 0.926 ns for the first time (setup +7.6 ps, hold
++2.5 ps), the top's scan chains shift (SC7), and the top's registers
+spread over 66.9 ps at SS (CM7; 92.5 ps on R12). The top has no B0
+database yet.
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -61,18 +65,18 @@ design at this commit is not signed off on any of them.
 | Lane setup and hold, 0.926 ns | met | setup +9.2 ps (SS), hold +7.6 ps (FF); SIGNOFF PASS | S19 (R13 = R14, commit 20cba9f) |
 | Reconstruction unit setup and hold | met | +67.0 ps, +8.1 ps; SIGNOFF PASS | S21 (R14, commit b4d5939) |
 | Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.3 ps, SIGNOFF PASS; recon +34.0 ps, +8.1 ps, OPEN on a `tool:` row | S23, S22 (R14, commit b4d5939) |
-| Top setup and hold | met | setup +7.1 ps at SS, hold +7.5 ps at FF | S17 (R12) |
+| Top setup and hold | met | setup +7.1 ps at SS, hold +7.5 ps at FF on R12; R14 not signed off (flow: +9.2 ps, +2.5 ps at FF) | S17 (R12); R14 ECO stage |
 | Top slew | at most 320 ps | 1 pin over, `u_broadcast/_4956_/Y` at 0.32 ns (pending row) | S17 (R12) |
-| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | setup -4.8 ps (slow, `ent_idx_ready` into the unit), hold +7.5 ps (fast); -31.2 ps setup at 0.893 ns; R11: -8.7 ps on `ent_sym_data` | F6, F6b (R12), F5 (R11), `runs/flat_timing_*.rpt` |
-| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.89%; top 11.09% on R12 | S19, S21 (R14); R12 (`make metrics-final`) |
+| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | 0.926 ns: setup +7.6 ps (slow), hold +2.5 ps (fast), every partition edge met; R12 had missed `ent_idx_ready` by 4.8 ps | F7 (R14, flow of commit b4d5939), F6 (R12), `runs/flat_timing_926.rpt` |
+| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.89%, 10.99% | S19, S21, MF7 (R14, `make metrics-final`) |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R12, S14 |
 | Reconstruction unit utilization | 58% | 58.8% placed, 64.7% routed; 9,318 um2 against 9,400 | R14, S21 |
 | Top outline | 2.5:1 | 705.0 x 282.1 um (2.5:1) | R3 |
 | Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 37,100, 34,560, 30,251 | R12 placement |
 | Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S21, S19, V5 |
 | Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S19, S21, V5 |
-| Scan chains shift | every chain | lane 6,411 flops, recon 4,986, top 36,781 over 7 chains (R12) | S19, S21, SC6 (R12), `make scan-check` |
-| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.9 ps mean, 88.8 ps spread; recon 288.1, 47.4; top registers 585.2, 92.5 flat, lanes -5.0 to +8.5 ps and unit -11.6 ps against the top's mean (R12) | S19, S21, CM6 (R12), `runs/clock_metrics_*.rpt` |
+| Scan chains shift | every chain | lane 6,411 flops, recon 4,986, top 36,781 over 7 chains | S19, S21, SC7 (R14), `make scan-check` |
+| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.9 ps mean, 88.8 ps spread; recon 288.1, 47.4; top registers 586.0, 66.9; flat, lanes -2.5 to +7.2 ps and unit -8.7 ps against the top's mean | S19, S21, CM7 (R14), `runs/clock_metrics_*.rpt` |
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 38.7 ps; top 43.8 ps on R11 | S19, S21, S11 (R11) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.21%; pass | S21 (R14) |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S19 (R13 = R14) |
@@ -130,18 +134,16 @@ From runs R13 and R14 and sign-offs S18 to S23 (`runs/eleventh_pass.rst`,
 
 - The top at this commit is not signed off. Run R14 built it on the
   present RTL: global route read setup -17.7 ps and hold -28.8 ps at FF
-  with no overflow, and detailed routing ended clean; the ECO stage and
-  the top's sign-off, flat timing, scan shift and clock metrics of R14 are
-  in `runs/twelfth_pass.rst` as far as they were reached. The slew row of
-  `signoff/pending` (R12's S17, one pin at 0.32 ns) stays until a top
-  sign-off on the ECO stage's 97% slew margin (commit f1873c4) reads it.
-- Flat timing (DR-13) was last run on R12 (F6: `ent_idx_ready` into the
-  unit -4.8 ps at 0.926 ns, -31.2 ps at 0.893 ns). Commit 4d1d51c moved
-  the index sent flag to the top for it; the hierarchy of R14 is the first
-  on that RTL.
-- The top's own registers spread over 92.5 ps at SS on R12 (flat clock
-  metrics, CM6) against the aim of 60 ps; this was not worked on after
-  R3's tree.
+  with no overflow, detailed routing ended clean, and the ECO stage's two
+  rounds ended at setup +9.2 ps, hold +2.5 ps at FF and 3 pins over its
+  97% slew margin (`runs/twelfth_pass.rst`). The top's sign-off of R14 has
+  not been run. The slew row of `signoff/pending` (R12's S17, one pin at
+  0.32 ns) stays until a top sign-off reads it.
+- Flat timing at 0.893 ns of the A0 hierarchy was started after F7 and
+  had not reported when this commit was made; flat timing of the B0
+  hierarchy waits for the top's B0 database (DR-13 is open at 1.12 GHz).
+- The top's own registers spread over 66.9 ps at SS on R14 (CM7) against
+  the aim of 60 ps; the tree was not worked on after R3's.
 - The ECO stage's resizer stopped with RSZ-0074 on a scratch copy of the
   reconstruction unit at 780 ps (deep setup repair); it has not occurred
   at any level's own period and is not handled.
