@@ -537,6 +537,8 @@ W1     lane (A0)    \-       ``repair_timing`` drops the wires of the nets it to
                              kept (setup +9.2 ps, hold +2.5 ps at FF, 3 slew misses)
 F7     flat (R14)   PASS     0.926 ns: setup +7.6 ps, hold +2.5 ps; every partition edge
                              met (first time on the routed hierarchy)
+F7b    flat (R14)   \-       A0 hierarchy at 0.893 ns: setup -23.8 ps inside the levels,
+                             hold +2.5 ps; every partition edge met (B0 starting point)
 SC7    top (R14)    PASS     ``make scan-check-ldec_top``: 7 chains, 36,781 flops
 CM7    flat (R14)   \-       top registers mean 586.0 ps, spread 66.9 ps (SS); lanes
                              -2.5 to +7.2 ps and the unit -8.7 ps against the mean

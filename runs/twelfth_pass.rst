@@ -198,6 +198,11 @@ F7     ``make flat-timing`` (0.926 ns)      func: setup +7.6 ps (SS), hold +2.5 
                                             met (worst into the unit +168.6 ps setup, out of
                                             it +90.2 ps; into the lanes +38.6 ps hold at FF);
                                             0 unannotated nets (``runs/flat_timing_926.rpt``)
+F7b    ``make CLK_PERIOD=893 flat-timing``  the A0 hierarchy read at 0.893 ns, the B0 rounds'
+                                            starting point: func setup -23.8 ps (TNS -1,325.8
+                                            ps) inside the levels, hold +2.5 ps (FF); every
+                                            partition edge met (worst +71.3 ps setup, into
+                                            the lanes) (``runs/flat_timing_893.rpt``)
 SC7    ``make scan-check-ldec_top``         PASS: 7 chains, 36,781 flops, 8,459 shift cycles
 MF7    ``make metrics-final-ldec_top``      PASS: 39,931 cells, SLVT 10.99%, utilization 44.1%
 CM7    ``make clock-metrics-ldec_top``      top registers at SS: mean 586.0 ps, spread 66.9 ps

@@ -139,9 +139,10 @@ From runs R13 and R14 and sign-offs S18 to S23 (`runs/eleventh_pass.rst`,
   97% slew margin (`runs/twelfth_pass.rst`). The top's sign-off of R14 has
   not been run. The slew row of `signoff/pending` (R12's S17, one pin at
   0.32 ns) stays until a top sign-off reads it.
-- Flat timing at 0.893 ns of the A0 hierarchy was started after F7 and
-  had not reported when this commit was made; flat timing of the B0
-  hierarchy waits for the top's B0 database (DR-13 is open at 1.12 GHz).
+- Flat timing of the A0 hierarchy at 0.893 ns (F7b), the B0 rounds'
+  starting point, reads setup -23.8 ps inside the levels with every
+  partition edge met (worst +71.3 ps); flat timing of the B0 hierarchy
+  waits for the top's B0 database (DR-13 is open at 1.12 GHz).
 - The top's own registers spread over 66.9 ps at SS on R14 (CM7) against
   the aim of 60 ps; the tree was not worked on after R3's.
 - The ECO stage's resizer stopped with RSZ-0074 on a scratch copy of the
