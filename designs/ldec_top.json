@@ -82,7 +82,9 @@
       "+test=table +seed=5",
       "+test=reset +seed=7",
       "+test=review +seed=11",
-      "+test=reset +seed=13 +period_ns=0.893"
+      "+test=reset +seed=13 +period_ns=0.893",
+      "+test=bridge_reset +seed=17",
+      "+test=bridge_reset +seed=19 +period_ns=0.893"
     ]
   },
   "spec": "doc/spec.rst",

@@ -51,9 +51,14 @@ DR-7   serious   The slice-0 worst case (576 x 16,384) exceeds    Accumulators w
 DR-8   serious   A 16-beat symbol burst at a slice start blocks   A losing read is held until it wins, and the     Bench: the last 16 symbol beats of a slice       pass (B2)
                  a broadcast read for 16 cycles; the lanes use    lanes stall until the window is complete.        held and released back to back at the next
                  a half-filled window.                                                                             slice's first reads.
-DR-9   serious   A register write during a core reset either      The bridge holds ``reg_ack`` low while it sees   Bench: access during each reset, in the first    pass (B2)
-                 acknowledges an access that never happens or     the core in reset and completes the access       cycle after each reset, and resets at minimum
-                 leaves the master waiting.                       afterwards; holding registers not reset.         length in each cycle of a transfer.
+DR-9   serious   A register write during a core reset either      The bridge withholds a core acknowledge at       Bench: access during each reset, in the first    pass (B16)
+                 acknowledges an access that never happens or     every ``cfg_clk`` edge at which the core is in   cycle after each reset, and resets at minimum
+                 leaves the master waiting.                       reset and sends the access again after the       length in each cycle of a transfer; test
+                                                                  reset; holding registers not reset.              ``bridge_reset``: a ``CONTROL`` write and read
+                                                                                                                   with ``rst_n`` asserted at each 0.5 ns step
+                                                                                                                   over the two cycles before the acknowledge, and
+                                                                                                                   no ``reg_ack`` rise at an edge with ``rst_n``
+                                                                                                                   low in any test.
 DR-10  serious   SRAM output into the multipliers in one stage    The weight word is registered after the SRAM.    Placed timing of the lane at the slow corner.    pass (P4)
                  leaves about 560 ps for fan-out and an 8x8
                  multiply.
@@ -111,10 +116,11 @@ The cases of the second review are listed below.
 =====  ========  ===============================================  ===============================================  ===============================================  ================
 ID     Severity  Failing case                                     Fix                                              Test or run                                      Result
 =====  ========  ===============================================  ===============================================  ===============================================  ================
-SR-1   serious   The bridge's ``cfg_clk`` view of ``rst_n`` is    The view passes two more ordinary ``cfg_clk``    Bench: resets at minimum length in each cycle    pass (B2) [4]
-                 asserted asynchronously; the acknowledge and     flops before any bridge logic uses it, and       of a transfer between clocks.
-                 request flops can disagree, so the request is    ``rst_n``'s minimum length allows for them.
-                 dropped with no acknowledge.
+SR-1   serious   The bridge's ``cfg_clk`` view of ``rst_n`` is    The view passes two more ordinary ``cfg_clk``    Bench: resets at minimum length in each cycle    pass (B16) [4]
+                 asserted asynchronously; the acknowledge and     flops before the state and request flops use     of a transfer between clocks; test
+                 request flops can disagree, so the request is    it, and ``rst_n``'s minimum length allows for    ``bridge_reset`` (DR-9).
+                 dropped with no acknowledge.                     them. Only the acknowledge flop also takes the
+                                                                  synchronizer output.
 SR-2   serious   A slow entropy decoder fills the pending FIFO    Credits: the sequencer starts a channel's head   Bench: ``ent_idx_ready`` low for 300 cycles      pass (B2)
                  while the head phase keeps producing beats;      outputs only with 2 pending entries reserved,    at the start of a head phase; no element lost.
                  elements are lost.                               otherwise all lanes wait.

@@ -218,8 +218,10 @@ Script                            Measures
 ================================  ===============================================
 
 Flat timing reads the final netlist of every level, links the top flat and
-reads each partition's SPEF under its instance path. It reports slack only,
-and fails only when it cannot run. The top's SDC then measures port budgets
+reads each partition's SPEF under its instance path. It fails when a setup
+or hold WNS of any mode and corner, or the worst slack at any partition
+edge, is below zero, and when it cannot run. Its last line gives the
+verdict, and the report lists each figure below zero. The top's SDC then measures port budgets
 from the register nearest the mean of all registers, partitions' included,
 which is not the top's own mean, so the report prints that offset.
 

@@ -118,6 +118,16 @@ module ldec_bridge #(
     // fallen, also after a cfg_clk reset, and never while the core is in reset.
     // A request in flight when the core reset is seen is withdrawn and sent
     // again after the reset, so the core may perform it twice.
+    //
+    // core_in_reset rises two cfg_clk edges after the synchronizer output
+    // falls, and a reset in those edges can undo an access that the core has
+    // already acknowledged. The acknowledge flop alone therefore also takes
+    // the synchronizer output, which falls as soon as rst_n is asserted: a
+    // core acknowledge is withheld at every edge at which the core is in
+    // reset, the state moves on regardless, and a withheld access returns to
+    // idle once core_in_reset is seen and is sent again after the reset. Only
+    // ack_q decides on the asynchronously asserted signal, so the request and
+    // the acknowledge cannot disagree.
     always_ff @(posedge cfg_clk) begin
         if (!cfg_rst_n) begin
             state_q     <= BRIDGE_IDLE;
@@ -140,12 +150,12 @@ module ldec_bridge #(
                         state_q     <= BRIDGE_IDLE;
                     end else if (cross_ack) begin
                         cross_req_q <= 1'b0;
-                        ack_q       <= 1'b1;
+                        ack_q       <= core_rst_n_sync;
                         state_q     <= BRIDGE_RESPOND;
                     end
                 end
                 default: begin
-                    if (!req_q) begin
+                    if (!req_q || (!ack_q && core_in_reset)) begin
                         ack_q   <= 1'b0;
                         state_q <= BRIDGE_IDLE;
                     end

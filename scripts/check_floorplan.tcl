@@ -50,13 +50,17 @@ set pin_rules {
         * south {M3 M5}
     }
     ldec_recon {
-        ent_* east  {M4 M6}
-        rc_*  west  {M4 M6}
-        tbl_* west  {M4 M6}
-        rec_* south {M5}
-        lat_* south {M5}
-        rst_n south {M5}
-        *     west  {M4 M6}
+        ent_*     east  {M4 M6}
+        idx_*     east  {M4 M6}
+        sym_*     east  {M4 M6}
+        rc_*      west  {M4 M6}
+        tbl_*     west  {M4 M6}
+        clk       west  {M4 M6}
+        scan_*    west  {M4 M6}
+        test_mode west  {M4 M6}
+        rec_*     south {M5}
+        lat_*     south {M5}
+        rst_n     south {M5}
     }
     ldec_top {
         hyp_*  north {M7}
@@ -172,6 +176,10 @@ foreach bterm [$block getBTerms] {
             set rule [list $edge $layers]
             break
         }
+    }
+    if {$rule eq ""} {
+        lappend wrong_pins "$name without a rule"
+        continue
     }
     lassign $rule edge layers
     set bpins [$bterm getBPins]

@@ -41,6 +41,7 @@ step model               "$python" model/ldec_model.py --self-test
 step cases               "$python" model/ldec_model.py tests/cases/base tests/cases/overflow tests/cases/table
 step reset_x             scripts/reset_x_check.sh rtl build/ci/reset_x
 step equiv_east          make equiv-east
+step flat_timing_verdict tclsh tests/flat_timing/verdict_test.tcl
 
 # Function at every level
 for level in ldec_top ldec_lane ldec_recon; do

@@ -205,6 +205,41 @@ proc failure_lines {log} {
     return [join [lrange $lines $first [expr {$first + 8}]] "\n"]
 }
 
+# Every figure below zero: setup and hold WNS of each mode and corner, and
+# the worst slack at each partition edge
+proc finite_number {value} {
+    return [regexp {^[-+]?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$} $value]
+}
+
+proc flat_misses {results} {
+    set misses {}
+    foreach result $results {
+        set where "[dict get $result mode] [dict get $result corner]"
+        foreach key {setup_wns hold_wns} {
+            set value [dict get $result $key]
+            if {![finite_number $value]} {
+                error "$where: $key is '$value'"
+            }
+            if {$value < 0} {
+                lappend misses [format "%s %s %.1f ps" $where $key $value]
+            }
+        }
+        foreach row [dict get $result crossings] {
+            lassign $row label setup hold
+            foreach side {setup hold} {
+                set value [lindex [set $side] 0]
+                if {![finite_number $value]} {
+                    error "$where: $side slack $label is '$value'"
+                }
+                if {$value < 0} {
+                    lappend misses [format "%s %s %s %.1f ps" $where $label $side $value]
+                }
+            }
+        }
+    }
+    return $misses
+}
+
 if {[info exists ::flat_timing_procs_only]} {
     return
 }
@@ -460,9 +495,20 @@ if {[llength $listed]} {
     lappend lines "" "Loaded drivers without parasitics" "" {*}$listed
 }
 
+if {[catch {flat_misses $results} misses]} {
+    fail $misses
+}
+if {[llength $misses]} {
+    lappend lines "" "Slack below zero" "" {*}$misses
+    set verdict "flat_timing: FAIL [llength $misses] figures below zero, report in $report"
+} else {
+    set verdict "flat_timing: PASS every slack at or above zero, report in $report"
+}
+lappend lines "" $verdict
+
 set file [open $report w]
 puts $file [join $lines "\n"]
 close $file
 puts [join $lines "\n"]
 
-puts "flat_timing: report in $report"
+exit [expr {[llength $misses] ? 1 : 0}]

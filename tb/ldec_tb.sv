@@ -344,6 +344,33 @@ module ldec_tb;
         cfg_rst_n = 1'b1;
     end
 
+    // No core-domain acknowledge rises at a cfg_clk edge with rst_n low.
+    // reg_ack is looked at 10 ps after each edge, once the edge's register
+    // updates are in, so that a rise is charged to the edge that made it. An
+    // acknowledge that rose before the reset may stay high through it.
+    bit      ack_rise_check = 1'b0;
+    logic    ack_after_edge = 1'b0;
+    logic    rst_n_at_edge;
+    logic    cfg_rst_n_at_edge;
+    realtime ack_edge_ns;
+
+    always @(posedge cfg_clk) begin
+        rst_n_at_edge     = rst_n;
+        cfg_rst_n_at_edge = cfg_rst_n;
+        ack_edge_ns       = $realtime;
+        #0.01;
+        if (ack_rise_check && !rst_n_at_edge && cfg_rst_n_at_edge && !ack_after_edge && reg_ack
+                && !u_reg.cfg_domain(reg_addr))
+            fail($sformatf("reg_ack rose for core register 0x%h at the cfg_clk edge at %.3f ns, with rst_n low",
+                           reg_addr, ack_edge_ns));
+        ack_after_edge = reg_ack;
+    end
+
+    realtime core_reset_ns;
+
+    always @(negedge rst_n)
+        core_reset_ns = $realtime;
+
     // ------------------------------------------------------------------------
     // Register programming
     // ------------------------------------------------------------------------
@@ -448,6 +475,7 @@ module ldec_tb;
     int  wanted_lat;
     int  wanted_idx;
     bit  workload_figures;
+    bit  register_run;
     bit  finishing;
 
     task automatic finish_run();
@@ -487,7 +515,7 @@ module ldec_tb;
         end
         if (u_mon.writes_checked > 0)
             $display("FIGURE symbol_write_latency %0d", latency_max);
-        if (errors == 0 && u_mon.writes_checked > 0)
+        if (errors == 0 && (register_run ? u_reg.accesses > 0 : u_mon.writes_checked > 0))
             $display("BENCH PASS");
         else
             $display("BENCH FAIL: %0d error(s)", errors);
@@ -506,6 +534,7 @@ module ldec_tb;
         random_delay(1.0);
         pulse_resets(1'b1, 1'b1, RESET_MIN_NS);
         cfg_clocks(2);
+        ack_rise_check = 1'b1;
     endtask
 
     // Run ends after rows 0 to rows-1 of slice 0 of the given tile
@@ -570,14 +599,16 @@ module ldec_tb;
             void'($urandom(seed));
         finishing        = 1'b0;
         workload_figures = 1'b0;
+        register_run     = 1'b0;
 
         case (test)
-            "workload": test_workload();
-            "overflow": test_overflow();
-            "table":    test_table();
-            "reset":    test_reset();
-            "review":   test_review();
-            default:    fail($sformatf("unknown test %s", test));
+            "workload":     test_workload();
+            "overflow":     test_overflow();
+            "table":        test_table();
+            "reset":        test_reset();
+            "review":       test_review();
+            "bridge_reset": test_bridge_reset();
+            default:        fail($sformatf("unknown test %s", test));
         endcase
         finish_run();
     end
@@ -946,6 +977,130 @@ module ldec_tb;
             end
         join
         wait_expected(20_000, "index and latents beats of rows 0 to 3");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset across a bridge access
+    // ------------------------------------------------------------------------
+
+    localparam int BRIDGE_STEPS = 20;
+
+    // One CONTROL access, started at a cfg_clk edge. The request rises 1 ns
+    // later, so that E0, the first edge that samples it, never depends on
+    // event order. Returns the edge at which reg_ack rises, counted from E0,
+    // and the times of that edge and of E0.
+    task automatic timed_access(input bit write, input logic [31:0] wdata, output logic [31:0] rdata,
+                                output bit done, output int rise_edge, output realtime rise_ns,
+                                output realtime first_ns);
+        int edges = -1;
+        #1.0;
+        fork
+            u_reg.access(write, CONTROL_ADDR, wdata, rdata, done);
+            begin
+                do begin
+                    @(posedge cfg_clk);
+                    edges++;
+                    rise_ns = $realtime;
+                    if (edges == 0)
+                        first_ns = rise_ns;
+                    #0.01;
+                end while (reg_ack !== 1'b1 && edges < 200);
+            end
+        join
+        rise_edge = edges;
+    endtask
+
+    // Whole number of cfg_clk cycles that is nearest a whole number of clk
+    // cycles, at least long enough for one access and its release
+    function automatic int phase_matched_cycles();
+        longint clk_ps = 2 * half_period_ps;
+        longint cfg_ps = longint'(CFG_PERIOD_NS * 1000.0);
+        longint best_error = clk_ps;
+        int     best = 30;
+        for (int count = 30; count < 60; count++) begin
+            longint rest  = (count * cfg_ps) % clk_ps;
+            longint error = (rest < clk_ps - rest) ? rest : clk_ps - rest;
+            if (error < best_error) begin
+                best_error = error;
+                best       = count;
+            end
+        end
+        return best;
+    endfunction
+
+    // Each step first measures an undisturbed CONTROL access of the same
+    // kind, whose reg_ack rises at edge Er. The swept access starts a
+    // phase-matched number of cfg_clk cycles later, so it crosses with the
+    // same clk phase and would rise at the same Er. rst_n then falls at step
+    // n of 0.5 ns over the two cycles before Er, at Er-2 + 0.25 ns + n * 0.5 ns,
+    // and is held for its minimum length. The extra 0.25 ns keeps every reset
+    // edge off the cfg_clk edges, and pulse_resets moves it off the clk
+    // edges, so event order never decides.
+    task automatic bridge_step(bit write, int step, ref int interrupted, ref int rise_edge);
+        int          gap = phase_matched_cycles();
+        logic [31:0] rdata;
+        logic [31:0] wanted;
+        bit          done;
+        bit          after_reset;
+        int          edge_seen;
+        realtime     rise_ns;
+        realtime     first_ns;
+
+        if (!write)
+            set_enable(1'b1);
+        cfg_clocks(1);
+        fork
+            timed_access(write, 32'h0, rdata, done, rise_edge, rise_ns, first_ns);
+            cfg_clocks(gap);
+        join
+        check(done && rise_edge >= 2,
+              $sformatf("undisturbed CONTROL %s: reg_ack rose at E%0d", write ? "write" : "read", rise_edge));
+        if (!write)
+            check(rdata === 32'h1, $sformatf("undisturbed CONTROL read returned 0x%h, expected 0x1", rdata));
+
+        fork
+            timed_access(write, {31'h0, write}, rdata, done, edge_seen, rise_ns, first_ns);
+            begin
+                #(CFG_PERIOD_NS * (rise_edge - 1) + 0.25 + 0.5 * step);
+                pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+            end
+        join
+
+        // An access acknowledged before rst_n fell is undone by the reset
+        after_reset = rise_ns > core_reset_ns;
+        if (after_reset)
+            interrupted++;
+        wanted = after_reset ? {31'h0, write} : {31'h0, !write};
+        if (write)
+            u_reg.read_register(CONTROL_ADDR, rdata);
+        check(done && rdata === wanted,
+              $sformatf("CONTROL %s step %0d: rst_n fell %.3f ns after E0, reg_ack rose at E%0d (undisturbed E%0d); %s 0x%h, expected 0x%h",
+                        write ? "write" : "read", step, core_reset_ns - first_ns, edge_seen, rise_edge,
+                        write ? "read back" : "returned", rdata, wanted));
+    endtask
+
+    task automatic test_bridge_reset();
+        int writes_interrupted = 0;
+        int reads_interrupted  = 0;
+        int write_edge;
+        int read_edge;
+
+        most_cycles  = 100_000;
+        register_run = 1'b1;
+        first_reset();
+        u_reg.expect_register(CONTROL_ADDR, 32'h0, "CONTROL after reset");
+
+        for (int step = 0; step < BRIDGE_STEPS; step++)
+            bridge_step(1'b1, step, writes_interrupted, write_edge);
+        for (int step = 0; step < BRIDGE_STEPS; step++)
+            bridge_step(1'b0, step, reads_interrupted, read_edge);
+
+        $display("run %s: rst_n fell before reg_ack rose in %0d of %0d CONTROL writes (undisturbed rise E%0d) and %0d of %0d reads (E%0d)",
+                 test, writes_interrupted, BRIDGE_STEPS, write_edge, reads_interrupted, BRIDGE_STEPS, read_edge);
+        check(writes_interrupted == BRIDGE_STEPS && reads_interrupted == BRIDGE_STEPS,
+              $sformatf("rst_n fell before reg_ack rose in %0d write and %0d read steps of %0d, expected all",
+                        writes_interrupted, reads_interrupted, BRIDGE_STEPS));
+        expect_status(1'b0, 1'b0, 0, "after the bridge reset steps");
     endtask
 
 endmodule
