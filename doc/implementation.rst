@@ -72,29 +72,43 @@ fail on a database with one broken chain (``make scan-self-test-LEVEL``).
 3. Clock trees
 ==============
 
-The tree is built by ``clock_tree_synthesis`` from ``BUFx4``, ``BUFx8`` and
-``BUFx12f`` in LVT, with sink clusters of 16 within 30 um, and clock wires
-estimated on M5. Clock gates are ICG cells whose test enable is tied to
-``test_mode``, so every register is clocked in mode ``shift``.
+A partition's tree is built by ``clock_tree_synthesis`` from ``BUFx4``,
+``BUFx8`` and ``BUFx12f`` in LVT, with sink clusters of 12 within 20 um and
+balanced levels, and clock wires estimated on M5. Clock gates are ICG cells
+whose test enable is tied to ``test_mode``, so every register is clocked in
+mode ``shift``.
 
 The tree builder puts SRAM clock pins on a macro tree of their own, which
 clocked them well ahead of the registers they exchange data with. Their
-clock pins are taken off before the tree is built. Each is then driven by a
-buffer of its own, a copy of the nearest leaf buffer below its clock net fed
-from the same net, so that the SRAM is clocked with its neighbouring
-registers. An SRAM clock pin loads 25 fF, as much as a whole leaf cluster,
-and on a register leaf it slowed that leaf's clock edges to 162 ps (run R1).
+clock pins are taken off before the tree is built. In a partition each is
+then driven by a buffer of its own, a copy of the nearest leaf buffer below
+its clock net fed from the same net, so that the SRAM is clocked with its
+neighbouring registers. An SRAM clock pin loads 25 fF, as much as a whole
+leaf cluster, and on a register leaf it slowed that leaf's clock edges to
+162 ps (run R1).
+
+The top's tree is a trunk with balanced branches, built from its floorplan
+(``cts_top.tcl``). The clock pin drives a trunk of ``BUFx16f`` repeaters
+down the channel between the middle lanes to an H-tree in the band between
+the lanes and the SRAM row, whose four taps lie under the lanes' clock pins.
+Each tap drives its lane and a chain to the top's own branches: every clock
+gate, each grid group of ungated registers and each SRAM, through a head
+buffer at the SRAM's pin. The reconstruction unit's branch leaves the H-tree
+at its east half. ``clock_tree_synthesis`` builds only the trees below the
+branches, with clusters of 16 within 30 um, and a stock tree for
+``cfg_clk``.
 
 Port budgets count from the mean clock arrival at the top's own registers.
-The tree builder balances each partition's clock pin against the insertion
-delay stated in its timing view (``max_clock_tree_path``), which is the
-partition's latest register, not its mean. In run R1 the lanes' registers
-landed 45 to 84 ps ahead of the top's mean. The top's clock stage
-(``cts_partitions.tcl``) therefore measures each partition's offset, the
-pin arrival plus the mean register latency that the abstract stage writes
-beside the views, and delays a pin that is early by a chain of ``BUFx2``
-until the offset is within 8 ps. The offsets before and after, with the
-number of buffers, are written to ``cts_partitions.txt``. Flat timing checks
+Each branch is delayed by stages ahead of its input, first against the
+latest register branch of its tap, then taps and partitions against the
+latest of them, and once more after legalization and a global route that
+serves only to measure the trunk's wires. A partition's level is its pin
+arrival plus the mean register latency that the abstract stage writes beside
+its views. A stage that leaves a branch no nearer its level is taken out
+again, so each partition ends within half a stage of the top's mean, the
+reconstruction unit 12 ps ahead of it. The global route stage measures the
+partitions' offsets again on routed clock wires and writes them to
+``groute_partitions.txt`` without changing the chains. Flat timing checks
 every path across a partition edge.
 
 Setup and hold are repaired after the tree with the slow and the fast corner

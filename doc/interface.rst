@@ -10,10 +10,11 @@ Galloon-LDEC interface specification
 ========
 
 Every data port is registered inside the level that owns it, and no path
-runs combinationally from one input port to an output port. The one
-exception is the assertion of ``rst_n``, which clears a reset register at
+runs combinationally from one input port to an output port. The
+exceptions are the assertion of ``rst_n``, which clears a reset register at
 each edge asynchronously and so drops that edge's ``valid`` and ``ready``
-outputs at once. All ports but
+outputs at once, and the assertion of ``cfg_rst_n``, which drops
+``reg_ack`` at once. All ports but
 the register port are timed by ``clk``. The register port is timed by
 ``cfg_clk``.
 
@@ -95,7 +96,8 @@ and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while
 ``reg_ack``. The next request may be raised once ``reg_ack`` is 0. Registers
 of the ``cfg_clk`` domain answer in 2 cycles. Registers of the core domain
 cross a bridge with two-flop synchronizers in each direction and answer in
-about 10 ``cfg_clk`` cycles.
+at most 10 ``cfg_clk`` cycles, from the edge that samples ``reg_req`` to the
+edge that samples ``reg_ack``.
 
 1.4 Neighbours and reset
 ------------------------
@@ -110,7 +112,8 @@ tile.
 
 Addresses are byte addresses of 32-bit registers. Bits 1:0 of ``reg_addr``
 are ignored. An address that the map leaves out reads 0 and ignores writes,
-and its access completes like any other in its domain. Bits that a register
+and its access completes like a core-domain access; only ID and BRIDGE are
+in the ``cfg_clk`` domain. Bits that a register
 leaves out read 0. No register has a side effect on read.
 
 The register map is given below.
@@ -138,7 +141,8 @@ Register     Bits     Field
 ID           31:16    0x1DEC
 ID           15:8     ``LANE_CIN``, input channels per lane step (6)
 ID           7:0      multipliers per lane, ``4*LANE_CIN`` (24)
-BRIDGE       0        1 while the bridge sees the core in reset
+BRIDGE       0        1 from the second ``cfg_clk`` edge after ``rst_n`` falls
+                      to the fourth after it rises
 CONTROL      0        enable: start tiles while 1
 STATUS       0        busy: from the start of a tile to its last latents beat
 STATUS       1        hyperprior buffer holds a complete tile not yet started
@@ -158,8 +162,9 @@ resource. Each gives the outcome or says that the order is free.
 =============================================  =================================
 Case                                           Outcome
 =============================================  =================================
-``CONTROL.enable`` cleared during a tile       The tile finishes; no new tile
-                                               starts.
+``CONTROL.enable`` cleared during a tile       Every tile that has started
+                                               finishes; no tile starts after
+                                               the clear.
 SCALE or HEADRQ written while ``busy`` is 1    The write completes. Each
                                                element uses the old or the new
                                                value; which one is free.
@@ -181,15 +186,18 @@ register access                                is in reset. The access completes
                                                once or twice, which gives the
                                                same result, since a repeated
                                                write stores the same value and
-                                               reads have no side effect.
+                                               reads have no side effect. A
+                                               read returns the value after
+                                               the reset.
 ``cfg_rst_n`` asserted during a core-domain    ``reg_ack`` falls at once. The
 register access                                access may or may not be
                                                performed; the core is not
                                                otherwise disturbed.
 New request in the first ``cfg_clk`` cycle     Held off until the bridge's reset
-after ``cfg_rst_n`` rises                      synchronizer releases and the
-                                               previous handshake has ended; then
-                                               served normally.
+after ``cfg_rst_n`` rises                      synchronizer releases and, for a
+                                               core-domain request, the previous
+                                               handshake has ended; then served
+                                               normally.
 Beat offered in the first ``clk`` cycle after  Not accepted until the port's
 ``rst_n`` rises                                ``ready`` rises (section 4.3).
 =============================================  =================================
@@ -221,13 +229,15 @@ bridge status registers answer throughout.
 A configuration reset alone returns the bridge's ``cfg_clk`` side to idle
 and drops ``reg_ack`` at once. The core domain keeps decoding. After the
 release, the bridge waits until the core side has seen its request fall and
-dropped its acknowledge before it takes a new request.
+dropped its acknowledge before it takes a new core-domain request; ID and
+BRIDGE answer without this wait.
 
 4.3 Minimum lengths
 -------------------
 
-Both clocks must run during a reset. The table below gives each reset's
-minimum length.
+Both clocks must run during a reset. Outside a reset ``cfg_clk`` may stop;
+decoding goes on, and an open register access completes once it runs again.
+The table below gives each reset's minimum length.
 
 =============  ==========  =====================================================
 Reset          Minimum     Reason

@@ -178,7 +178,9 @@ A tile starts when ``CONTROL.enable`` is 1 and the hyperprior buffer holds a
 complete tile. The sequencer then walks slices 0 to 3 and, in each slice,
 rows 0 to 15. For each row it runs a convolution phase and then a head
 phase. Tiles follow each other while ``enable`` stays 1. Clearing ``enable``
-during a tile lets that tile finish.
+during a tile lets that tile finish. A tile starts when the sequencer takes
+it, and ``STATUS`` bit 1 then falls; this can be before the previous tile's
+last latents beat.
 
 All four lanes run the same schedule in lockstep on the same activations.
 Lane ``l`` owns hidden channels ``16*l`` to ``16*l + 15``.
@@ -297,7 +299,10 @@ every slice, slice 3 included, thus passes through the buffer once on its way
 out. A slice-buffer SRAM serves, in order of priority, a symbol write, a
 latents read and a broadcast read.
 
-Latents beats leave through a latents-out FIFO of 4 beats. ``ent_sym_ready``
+Latents beats leave through a latents-out FIFO of 4 beats, the output
+register that drives ``lat_data`` included. With ``lat_ready`` high and the
+FIFO empty, a pair's latents beat is transferred at most 10 cycles after the
+pair's last symbol beat. ``ent_sym_ready``
 is registered, and is high only while an index beat is outstanding and at
 least 2 FIFO beats are free, counting the beats of pairs still being written
 or read back. Up to 6 symbol beats can still be in flight when it falls, and
@@ -307,7 +312,7 @@ the 2 free beats (8 symbol beats) take them.
 ---------------------
 
 The hyperprior buffer holds one tile. ``hyp_ready`` is high while the buffer
-is free. It falls after the 512th beat of a tile and rises again only after
+is free. It falls after the 512th beat of a tile and rises two cycles after
 the last convolution block of the tile (slice 3, row 15, block 15) has read
 its last hyperprior window.
 
@@ -628,7 +633,9 @@ Total                    282,624                      774,144
 =======  ==============  ====================  =====  ======================
 
 The limit is 640,000 cycles a tile at 32 MACs a lane and scales inversely
-with the MACs, so it is 853,333 cycles at 24. Sign-off holds
+with the MACs, so it is 853,333 cycles at 24. ``tile_cycles`` counts ``clk``
+cycles from a tile's first hyperprior beat to its last latents beat, with
+every neighbour ready. Sign-off holds
 ``tile_cycles * lane_macs / 32`` from the testbench to 640,000. That leaves
 79,189 cycles (10% of the ideal count) for the two bias reads of each block
 (2,048 a tile), the requantization gap before each head phase (at least
