@@ -387,21 +387,23 @@ model and are estimates.
 ======  ==============  ==================  =============  =============  ==============
 Bin     Level           Verdict             Setup (ps)     Hold (ps)      Run
 ======  ==============  ==================  =============  =============  ==============
-A0      ``ldec_lane``   PASS                +9.2 (est.)    +7.6 (est.)    S24 (R14)
-A0      ``ldec_recon``  PASS                +67.0          +8.1           S21 (R14)
-A0      ``ldec_top``    PASS                +8.8 (est.)    +2.5 (est.)    S26 (R14)
+A0      ``ldec_lane``   PASS                +9.2 (est.)    +7.6 (est.)    S28 (R15)
+A0      ``ldec_recon``  PASS                +67.0          +8.1           S27 (R15)
+A0      ``ldec_top``    not built           not measured   not measured   R15 stopped
 B0      ``ldec_lane``   PASS                +8.2 (est.)    +7.3 (est.)    S23 (R14)
 B0      ``ldec_recon``  OPEN (``tool:``)    +34.0          +8.1           S22 (R14)
 B0      ``ldec_top``    not built           not measured   not measured   \-
 ======  ==============  ==================  =============  =============  ==============
 
-A0 is signed off at every level on run R14: the top's sign-off S26 gave
-SIGNOFF PASS with 29 checks (worst slew 0.317 ns against 0.32 ns, clock
-pin slew 50.6 ps at TT, port skew 28.2 ps at SS), and flat timing of the
-routed hierarchy (F7) meets every partition edge at 0.926 ns. The top's
-hold of +2.5 ps at FF is the thinnest figure of the bin; flat timing
-reads the same. The B0 rounds have run on the partitions; the top's B0
-round 1 read setup +2.42 ps and hold +2.51 ps at FF at 0.893 ns but failed
+The partitions of run R15 are R14's databases, built again, and are
+signed off at 0.926 ns (S27, S28). The top has no layout on the current
+RTL, whose register bridge no longer acknowledges a core-domain access
+inside a core reset: R15's top reached global route at -55.7 ps and was
+stopped (``runs/fourteenth_pass.rst``). The top of R14, on the RTL before
+that repair, was SIGNOFF PASS (S26: setup +8.8 ps at SS, hold +2.5 ps at
+FF), and flat timing of R14's hierarchy (F7) meets every partition edge at
+0.926 ns. The B0 rounds have run on the partitions; the top's B0 round 1
+on R14 read setup +2.42 ps and hold +2.51 ps at FF at 0.893 ns but failed
 twice on router violations, so its B0 database is not built
 (``runs/thirteenth_pass.rst``).
 ``signoff/pending`` lists every open item with its figure.

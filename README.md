@@ -11,27 +11,22 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
 ![ldec_top after routing and ECO (run R14)](runs/ldec_top_route.png)
 
-**Status: at this commit A0 (1.08 GHz) is SIGNOFF PASS at every level;
-B0 (1.12 GHz) is not closed at the top.** The design is built at
-`LANE_CIN = 6` (24 MACs a lane), run R14 (`runs/twelfth_pass.rst`), on the
-RTL of commit 20cba9f, whose unit arms its east assertions after two
-reset edges in a row (`runs/eleventh_pass.rst`, section 3) and whose top
-holds the index sent flag beside the east pins (commit 4d1d51c).
-`ldec_lane` is **SIGNOFF PASS** (S24: setup +9.2 ps, hold +7.6 ps, static
-drop 0.80%), `ldec_recon` is **SIGNOFF PASS** (S21: setup +67.0 ps, hold
-+8.1 ps, static drop 0.21%) and `ldec_top` is **SIGNOFF PASS** (S26:
-setup +8.8 ps at SS, hold +2.5 ps at FF, static drop 0.76%, worst slew
-0.317 ns against 0.32 ns; `runs/thirteenth_pass.rst`). Flat timing of the
-routed hierarchy (F7) meets every partition edge at 0.926 ns (setup +7.6
-ps, hold +2.5 ps), the top's scan chains shift (SC7), and the top's
-registers spread over 66.9 ps at SS (CM7) against the aim of 60 ps. At
-0.893 ns (B0) the lane is **SIGNOFF PASS** (S23: setup +8.2 ps, hold +7.3
-ps) and the reconstruction unit needs no change (setup +34.0 ps) and is
-OPEN on one `tool:` row, since signoff will not compare a database with
-itself (S22; also B2, S7, S9c, S11a, S15). The top's B0 round 1 meets
-0.893 ns in its own reading (setup +2.42 ps, hold +2.51 ps at FF) but has
-failed twice on router violations beside the nets that it changed, so the
-top has no B0 database at this commit.
+**Status: at this commit the top is not signed off on its RTL.** Commit
+61c97a0 changed the top's register bridge, which acknowledged a
+core-domain access inside a core reset and so lost a `CONTROL` write
+(`runs/fourteenth_pass.rst`, section 1). The partitions' RTL is
+unchanged, and run R15 rebuilt them from an empty build folder into R14's
+databases: `ldec_lane` is **SIGNOFF PASS** (S28: setup +9.2 ps, hold +7.6
+ps, static drop 0.80%) and `ldec_recon` is **SIGNOFF PASS** (S27: setup
++67.0 ps, hold +8.1 ps, static drop 0.21%). R15's top on the new RTL was
+stopped at the start of detailed routing, since its global route missed
+setup by 55.7 ps (`lat_ready` into the latents-out registers), against
+-17.7 ps for R14; it has no routed database and no sign-off. The top's
+last sign-off, S26 (SIGNOFF PASS, R14), is of the RTL of commit 20cba9f,
+before the bridge repair, and so are the top's figures in the table
+below. B0 (1.12 GHz) is not closed at the top: the top has no B0
+database, and B0's flat timing misses (run F7b, listed in
+`signoff/pending`).
 
 **RTL freeze** was declared at commit bfcea0b at `LANE_CIN` 8 and restated
 at fbed0fe. Commits 3408d2f, 0d2fdc8 and ada3ce7 changed the RTL after it
@@ -42,15 +37,20 @@ the entropy symbol input register to the top for the flat-timing miss of
 runs F3 to F5 (`runs/tenth_pass.rst`). Commit 4d1d51c moved the index
 sent flag to the top beside the east pins for flat run F6's miss on
 `ent_idx_ready`, and commit 20cba9f changed only when the unit's
-assertions arm (`runs/eleventh_pass.rst`).
+assertions arm (`runs/eleventh_pass.rst`). Commit 61c97a0 changed the
+register bridge so that no core acknowledge rises at a `cfg_clk` edge at
+which `rst_n` is low (`runs/fourteenth_pass.rst`).
 
 ## Targets and measured results
 
 The table below compares the specification's targets with the latest
 measurements at `LANE_CIN = 6`, from the runs named in `runs/runs.rst`.
-Every level is run R14 (flow of commit b4d5939, RTL of commit 20cba9f),
-signed off by S24 (lane), S21 (reconstruction unit) and S26 (top) at
-0.926 ns and by S23 and S22 at 0.893 ns. Timing is sign-off's figure
+The partitions are run R14's databases, built again as R15 and signed
+off by S28 (lane) and S27 (reconstruction unit) at 0.926 ns and by S23
+and S22 at 0.893 ns. The top's figures are of run R14 (flow of commit
+b4d5939, RTL of commit 20cba9f, before the bridge repair of commit
+61c97a0), signed off by S26; the top has not been built and signed off
+on the current RTL. Timing is sign-off's figure
 unless the flow is named; both use extracted parasitics, propagated
 clocks, 5% OCV and the SRAMs' 10% derate. Figures of paths through the
 SRAMs rest on their typical-only model and are estimates.
@@ -59,26 +59,26 @@ SRAMs rest on their typical-only model and are estimates.
 |---|---|---|---|
 | Tile cycles at 32 MACs a lane | at most 640,000 | 584,187 (778,916 at 24 MACs) | S5 (32 MACs); S21, S23 (24 MACs) |
 | Symbol-to-write latency | at most 9 cycles | 5 | S21, S22, S23, every bench run |
-| Lane setup and hold, 0.926 ns | met | setup +9.2 ps (SS), hold +7.6 ps (FF); SIGNOFF PASS | S24 (R14) |
-| Reconstruction unit setup and hold | met | +67.0 ps, +8.1 ps; SIGNOFF PASS | S21 (R14, commit b4d5939) |
+| Lane setup and hold, 0.926 ns | met | setup +9.2 ps (SS), hold +7.6 ps (FF); SIGNOFF PASS | S28 (R15, R14's database; commit 61c97a0), S24 |
+| Reconstruction unit setup and hold | met | +67.0 ps, +8.1 ps; SIGNOFF PASS | S27 (R15, R14's database; commit 61c97a0), S21 |
 | Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.3 ps, SIGNOFF PASS; recon +34.0 ps, +8.1 ps, OPEN on a `tool:` row | S23, S22 (R14, commit b4d5939) |
-| Top at 0.893 ns (B0) | met | no B0 database: round 1 read setup +2.42 ps, hold +2.51 ps (FF) after routing, and failed on 4 router shorts | `runs/thirteenth_pass.rst`, section 8 |
-| Top setup and hold, 0.926 ns | met | setup +8.8 ps (SS), hold +2.5 ps (FF); SIGNOFF PASS | S26 (R14) |
-| Top slew | at most 320 ps | 0 pins over; worst `u_regs/place12278/A` at 0.317 ns (SS) | S26 (R14) |
-| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | 0.926 ns: setup +7.6 ps (slow), hold +2.5 ps (fast), every partition edge met; R12 had missed `ent_idx_ready` by 4.8 ps | F7 (R14, flow of commit b4d5939), F6 (R12), `runs/flat_timing_926.rpt` |
+| Top at 0.893 ns (B0) | met | no B0 database: on R14 round 1 read setup +2.42 ps, hold +2.51 ps (FF) after routing, and failed on 4 router shorts; flat timing of the A0 hierarchy at 0.893 ns misses by 23.8 ps | `runs/thirteenth_pass.rst`, section 8; F7b |
+| Top setup and hold, 0.926 ns | met | on the RTL before the bridge repair: setup +8.8 ps (SS), hold +2.5 ps (FF), SIGNOFF PASS; on the current RTL not routed (R15's global route -55.7 ps) | S26 (R14, RTL of commit 20cba9f); R15 (commit 61c97a0) |
+| Top slew | at most 320 ps | 0 pins over; worst `u_regs/place12278/A` at 0.317 ns (SS) | S26 (R14, RTL of commit 20cba9f) |
+| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | 0.926 ns: setup +7.6 ps (slow), hold +2.5 ps (fast), every partition edge met | F7 (R14, RTL of commit 20cba9f), `runs/flat_timing_926.rpt` |
 | SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.89%, 10.99% | S19 (same database as R14), S21, MF7 (R14, `make metrics-final`) |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R12, S14 |
 | Reconstruction unit utilization | 58% | 58.8% placed, 64.7% routed; 9,318 um2 against 9,400 | R14, S21 |
-| Top outline, utilization | 2.5:1 | 705.0 x 282.1 um (2.5:1), 198,884 um2 against 200,000; 44.1% routed | S26 (R14) |
-| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 44,778, 39,885, 39,931 routed (197,080 over all levels) | S24, S21, S26 (R14) |
+| Top outline, utilization | 2.5:1 | 705.0 x 282.1 um (2.5:1), 198,884 um2 against 200,000; 44.1% routed | S26 (R14, RTL of commit 20cba9f) |
+| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 44,778, 39,885, 39,931 routed (197,080 over all levels); R15's top 29,937 placed | S28, S27, S26 (R14); R15 |
 | Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S21, S24, S26 |
-| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 | S24, S21, S26 |
+| Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 (also on the current RTL) | S28, S27, S26; M8 (commit 61c97a0) |
 | Scan chains shift | every chain | lane 6,411 flops, recon 4,986, top 36,781 over 7 chains | S19, S21, SC7 (R14), `make scan-check` |
 | Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.9 ps mean, 88.8 ps spread; recon 288.1, 47.4; top registers 586.0, 66.9; flat, lanes -2.5 to +7.2 ps and unit -8.7 ps against the top's mean | S19, S21, CM7 (R14), `runs/clock_metrics_*.rpt` |
-| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 38.7 ps, top 50.6 ps | S24, S21, S26 (R14) |
-| Static IR drop, DRC, LVS (recon) | 1%, clean | 0.21%; pass | S21 (R14) |
-| Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S24 (R14) |
-| Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% VDD, 0.74% VSS with the committed bumps; DRC, LVS and routing pass | S26 (R14) |
+| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 38.7 ps, top 50.6 ps | S28, S27, S26 (R14) |
+| Static IR drop, DRC, LVS (recon) | 1%, clean | 0.21%; pass | S27 (R15) |
+| Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S28 (R15) |
+| Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% VDD, 0.74% VSS with the committed bumps; DRC, LVS and routing pass | S26 (R14, RTL of commit 20cba9f) |
 
 ## Tools
 
@@ -127,9 +127,19 @@ rerun when the content of their inputs changes.
 
 ## Open items
 
-From run R14 and sign-offs S21 to S26 (`runs/twelfth_pass.rst`,
-`runs/thirteenth_pass.rst`):
+From runs R14 and R15 and sign-offs S21 to S28 (`runs/twelfth_pass.rst`,
+`runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`):
 
+- The top on the current RTL (commit 61c97a0): R15's top reached global
+  route at -55.7 ps (TNS -11,214 ps, hold -16.7 ps at FF, no overflow),
+  with `lat_ready` into the latents-out registers worst, and was stopped
+  before detailed routing. Its partitions' clock pins arrived 24 to 39 ps
+  after the top's registers on the routed clock wires, and the top's own
+  registers spread over 85 ps after the tree; R14's top on the RTL before
+  the repair met -17.7 ps there. How much of the miss each of the two
+  causes was not measured. The top's layout, its equivalence with the new
+  RTL, its sign-off and flat timing with the repaired script wait for the
+  next run of the top.
 - B0 at the top: the top's B0 round 1 on R14 has failed twice on router
   violations. In the first run the A0 stage's enable repeater made the one
   path left after the swaps (the weight dealer's input gate enable, -8.5
@@ -163,7 +173,7 @@ From run R14 and sign-offs S21 to S26 (`runs/twelfth_pass.rst`,
   at any level's own period and is not handled.
 - `make handoff-a0` ran for the partitions (HO2), not yet for the top;
   release 1.0 waits for B0. A clean-checkout `make signoff` is long on the
-  15-core build machine: the partitions take about 95 minutes side by
+  15-core build machine: the partitions take 95 to 120 minutes side by
   side, the top's flow about 5 hours 35 minutes at 8 threads, and each
   sign-off of the top about 2 hours (R14, S25, S26).
 - Mutants that survive are listed in `runs/runs.rst`, section 3.
