@@ -143,18 +143,25 @@ data registers (-53.1 to -55.7 ps), then from the hyperprior loader's
 write data (-16.7 ps), the gather's requantization registers (-9.7 ps) and
 the broadcast's bank 3 into the weight dealer (-9.7 ps). The input budget
 of ``lat_ready`` counts from the reference register that the SDC picks
-nearest the mean arrival, here ``u_hyp_loader/wr_data[170]`` at 688.3 ps
-(late, SS), and the latents-out registers are captured at 577.9 ps (early)
-under the latents-out output gate::
+nearest the mean arrival of the top's own registers, partitions and SRAMs
+left out. Probe P5 routed R15's clock tree database globally as the stage
+does and read that register, ``u_hyp_loader/wr_data[170]``, at a midpoint
+of 623.1 ps against the mean of 622.8 ps (SS), so the reference is where
+it should be. In the path its late arrival is 688.3 ps, the latents-out
+registers capture at 577.9 ps (early), and the 274.5 ps from the pin to
+the register pass eight cells, among them two placement buffers in series
+(19.7 and 65.3 ps)::
 
     463.0 1151.3 ^ input external delay
      89.2 1240.5 ^ lat_ready (in)
+     65.3 1439.3 v u_latents_out/place10303/Y (BUFx12f_ASAP7_75t_SL)
           1515.0   data arrival time
           1459.2   data required time
            -55.7   slack (VIOLATED)
 
 The partitions' clock pins came out late against the top's registers on
-the routed clock wires (``groute_partitions.txt``):
+the routed clock wires (``groute_partitions.txt``). The flow's mean leaves
+them out, so they do not move the budgets in the flow's reading:
 
 ==========  ==========  ==========  ==========  ========
 Instance    Pin (ps)    View (ps)   Offset      Stages
@@ -166,15 +173,14 @@ u_lane3     399.1       248.8       +25.2       3
 u_recon     426.2       207.6       +11.0       1
 ==========  ==========  ==========  ==========  ========
 
-The top's own registers spread from 569.0 to 653.7 ps on estimated wires
-after the tree (mean 612.4 ps, ``cts_top.txt``), with the weight dealer's
-input gate and the broadcast's bank gates 16 to 31 ps early. The offset
-column adds the pin's late arrival to the view's midpoint latency and
-compares it with the top's midpoint mean, so it reads later than the
-tree builder's own balance, which scales the view's latency by the ratio
-of late to midpoint arrival. How much of the ``lat_ready`` miss comes from
-the partitions' pins, through the reference register, and how much from
-the latents-out branch was not measured.
+The offset column adds the pin's late arrival to the view's midpoint
+latency and compares it with the top's midpoint mean, so it reads later
+than the tree builder's own balance, which scales the view's latency by
+the ratio of late to midpoint arrival. The top's own registers spread from
+569.0 to 653.7 ps on estimated wires after the tree (mean 612.4 ps,
+``cts_top.txt``), with the weight dealer's input gate and the broadcast's
+bank gates 16 to 31 ps early. R14's figures for the same path and tree
+were not kept, so which change from R14 made the miss was not found.
 
 Detailed routing had started from this global route. A miss of 55.7 ps is
 far beyond what the ECO stage recovered on R14 (-9.1 to +8.9 ps), so the

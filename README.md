@@ -133,13 +133,14 @@ From runs R14 and R15 and sign-offs S21 to S28 (`runs/twelfth_pass.rst`,
 - The top on the current RTL (commit 61c97a0): R15's top reached global
   route at -55.7 ps (TNS -11,214 ps, hold -16.7 ps at FF, no overflow),
   with `lat_ready` into the latents-out registers worst, and was stopped
-  before detailed routing. Its partitions' clock pins arrived 24 to 39 ps
-  after the top's registers on the routed clock wires, and the top's own
-  registers spread over 85 ps after the tree; R14's top on the RTL before
-  the repair met -17.7 ps there. How much of the miss each of the two
-  causes was not measured. The top's layout, its equivalence with the new
-  RTL, its sign-off and flat timing with the repaired script wait for the
-  next run of the top.
+  before detailed routing. The port budgets' reference register sits at
+  the top's mean (probe P5); the path spends 274.5 ps from the pin to the
+  register. The partitions' clock pins arrived 24 to 39 ps after the top's
+  registers on the routed clock wires, and the top's own registers spread
+  over 85 ps after the tree. R14's top on the RTL before the repair met
+  -17.7 ps there; which change made the miss was not found. The top's
+  layout, its equivalence with the new RTL, its sign-off and flat timing
+  with the repaired script wait for the next run of the top.
 - B0 at the top: the top's B0 round 1 on R14 has failed twice on router
   violations. In the first run the A0 stage's enable repeater made the one
   path left after the swaps (the weight dealer's input gate enable, -8.5
