@@ -179,8 +179,9 @@ than the tree builder's own balance, which scales the view's latency by
 the ratio of late to midpoint arrival. The top's own registers spread from
 569.0 to 653.7 ps on estimated wires after the tree (mean 612.4 ps,
 ``cts_top.txt``), with the weight dealer's input gate and the broadcast's
-bank gates 16 to 31 ps early. R14's figures for the same path and tree
-were not kept, so which change from R14 made the miss was not found.
+bank gates 16 to 31 ps early. ``runs/ldec_top_clock_branches_r15.rpt``
+keeps both reports. R14's figures for the same path and tree were not
+kept, so which change from R14 made the miss was not found.
 
 Detailed routing had started from this global route. A miss of 55.7 ps is
 far beyond what the ECO stage recovered on R14 (-9.1 to +8.9 ps), so the
