@@ -390,13 +390,14 @@ Bin     Level           Verdict             Setup (ps)     Hold (ps)      Run
 A0      ``ldec_lane``   PASS                +9.2 (est.)    +7.6 (est.)    S28 (R15)
 A0      ``ldec_recon``  PASS                +67.0          +8.1           S27 (R15)
 A0      ``ldec_top``    not built           not measured   not measured   R15 stopped
-B0      ``ldec_lane``   PASS                +8.2 (est.)    +7.3 (est.)    S23 (R14)
-B0      ``ldec_recon``  OPEN (``tool:``)    +34.0          +8.1           S22 (R14)
+B0      ``ldec_lane``   PASS                +8.2 (est.)    +7.3 (est.)    S29 (R15)
+B0      ``ldec_recon``  OPEN (``tool:``)    +34.0          +8.1           S30 (R15)
 B0      ``ldec_top``    not built           not measured   not measured   \-
 ======  ==============  ==================  =============  =============  ==============
 
 The partitions of run R15 are R14's databases, built again, and are
-signed off at 0.926 ns (S27, S28). The top has no layout on the current
+signed off at 0.926 ns (S27, S28) and at 0.893 ns (S29; S30 is OPEN on
+the ``tool:`` row). The top has no layout on the current
 RTL, whose register bridge no longer acknowledges a core-domain access
 inside a core reset: R15's top reached global route at -55.7 ps and was
 stopped (``runs/fourteenth_pass.rst``). The top of R14, on the RTL before

@@ -118,6 +118,10 @@ S28    lane (R15)    PASS     whole run, ``-j 4 --record``: 28 checks pass; setu
                               +9.2 ps, hold +7.6 ps, drop 0.80% (as S24)
 FR1    recon (B0)    OPEN     ``--only frozen``: stops with 'frozen.start is the
                               final layout itself', as in S22 (``tool:`` row)
+S29    lane (B0)     PASS     whole run, ``-j 4 --record``: 29 checks pass; setup
+                              +8.2 ps, hold +7.3 ps at 0.893 ns, drop 0.83% (as S23)
+S30    recon (B0)    OPEN     whole run, ``-j 3 --record``: 27 checks pass; setup
+                              +34.0 ps, hold +8.1 ps; ``frozen`` open (``tool:`` row)
 =====  ============  =======  =====================================================
 
 3.2 Top

@@ -18,7 +18,9 @@ core-domain access inside a core reset and so lost a `CONTROL` write
 unchanged, and run R15 rebuilt them from an empty build folder into R14's
 databases: `ldec_lane` is **SIGNOFF PASS** (S28: setup +9.2 ps, hold +7.6
 ps, static drop 0.80%) and `ldec_recon` is **SIGNOFF PASS** (S27: setup
-+67.0 ps, hold +8.1 ps, static drop 0.21%). R15's top on the new RTL was
++67.0 ps, hold +8.1 ps, static drop 0.21%); at 0.893 ns (B0) the lane
+is **SIGNOFF PASS** (S29) and the unit is OPEN on one `tool:` row (S30),
+since signoff will not compare a database with itself. R15's top on the new RTL was
 stopped at the start of detailed routing, since its global route missed
 setup by 55.7 ps (`lat_ready` into the latents-out registers), against
 -17.7 ps for R14; it has no routed database and no sign-off. The top's
@@ -46,8 +48,8 @@ which `rst_n` is low (`runs/fourteenth_pass.rst`).
 The table below compares the specification's targets with the latest
 measurements at `LANE_CIN = 6`, from the runs named in `runs/runs.rst`.
 The partitions are run R14's databases, built again as R15 and signed
-off by S28 (lane) and S27 (reconstruction unit) at 0.926 ns and by S23
-and S22 at 0.893 ns. The top's figures are of run R14 (flow of commit
+off by S28 (lane) and S27 (reconstruction unit) at 0.926 ns and by S29
+and S30 at 0.893 ns. The top's figures are of run R14 (flow of commit
 b4d5939, RTL of commit 20cba9f, before the bridge repair of commit
 61c97a0), signed off by S26; the top has not been built and signed off
 on the current RTL. Timing is sign-off's figure
@@ -61,7 +63,7 @@ SRAMs rest on their typical-only model and are estimates.
 | Symbol-to-write latency | at most 9 cycles | 5 | S21, S22, S23, every bench run |
 | Lane setup and hold, 0.926 ns | met | setup +9.2 ps (SS), hold +7.6 ps (FF); SIGNOFF PASS | S28 (R15, R14's database; commit 61c97a0), S24 |
 | Reconstruction unit setup and hold | met | +67.0 ps, +8.1 ps; SIGNOFF PASS | S27 (R15, R14's database; commit 61c97a0), S21 |
-| Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.3 ps, SIGNOFF PASS; recon +34.0 ps, +8.1 ps, OPEN on a `tool:` row | S23, S22 (R14, commit b4d5939) |
+| Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.3 ps, SIGNOFF PASS; recon +34.0 ps, +8.1 ps, OPEN on a `tool:` row | S29, S30 (R15, R14's databases; commit 61c97a0) |
 | Top at 0.893 ns (B0) | met | no B0 database: on R14 round 1 read setup +2.42 ps, hold +2.51 ps (FF) after routing, and failed on 4 router shorts; flat timing of the A0 hierarchy at 0.893 ns misses by 23.8 ps | `runs/thirteenth_pass.rst`, section 8; F7b |
 | Top setup and hold, 0.926 ns | met | on the RTL before the bridge repair: setup +8.8 ps (SS), hold +2.5 ps (FF), SIGNOFF PASS; on the current RTL not routed (R15's global route -55.7 ps) | S26 (R14, RTL of commit 20cba9f); R15 (commit 61c97a0) |
 | Top slew | at most 320 ps | 0 pins over; worst `u_regs/place12278/A` at 0.317 ns (SS) | S26 (R14, RTL of commit 20cba9f) |
@@ -163,8 +165,9 @@ From runs R14 and R15 and sign-offs S21 to S28 (`runs/twelfth_pass.rst`,
 - A GDS streamed again from the same database gets another checksum (seen
   on the lane's B0 GDS after its rounds ran again with the same result),
   so a partition's sign-off run no longer matches it for the top's levels
-  check; the lane's B0 sign-off has to run again before the top's. That
-  the difference is only the writer's time stamp was not checked.
+  check, and every rebuild signs the partitions off again (S27 to S30 on
+  R15). That the difference is only the writer's time stamp was not
+  checked.
 - Memory: the top's sign-off takes about 30 GB with a 9 GB timing run
   beside it, and a top B0 round's detailed router 32 to 34 GB, against 48
   GB on the build machine: they cannot run side by side, nor with another
