@@ -137,7 +137,9 @@ From runs R14 and R15 and sign-offs S21 to S28 (`runs/twelfth_pass.rst`,
   with `lat_ready` into the latents-out registers worst, and was stopped
   before detailed routing. The port budgets' reference register sits at
   the top's mean (probe P5); the path spends 274.5 ps from the pin to the
-  register. The partitions' clock pins arrived 24 to 39 ps after the top's
+  register, and the pin's only load is a buffer 96 um away beside the
+  latents-out registers (probe P6), so a buffer held at the pin is the
+  next run's first change. The partitions' clock pins arrived 24 to 39 ps after the top's
   registers on the routed clock wires, and the top's own registers spread
   over 85 ps after the tree. R14's top on the RTL before the repair met
   -17.7 ps there; which change made the miss was not found. The top's
