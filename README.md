@@ -12,16 +12,15 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 ![ldec_top after routing and ECO (run R14)](runs/ldec_top_route.png)
 
 **Status: at this commit the top is not signed off on its RTL.** Commit
-61c97a0 changed the top's register bridge, which acknowledged a
-core-domain access inside a core reset and so lost a `CONTROL` write
-(`runs/fourteenth_pass.rst`, section 1). The partitions' RTL is
-unchanged, and run R15 rebuilt them from an empty build folder into R14's
-databases: `ldec_lane` is **SIGNOFF PASS** (S28: setup +9.2 ps, hold +7.6
-ps, static drop 0.80%) and `ldec_recon` is **SIGNOFF PASS** (S27: setup
-+67.0 ps, hold +8.1 ps, static drop 0.21%); at 0.893 ns (B0) the lane
-is **SIGNOFF PASS** (S29) and the unit is OPEN on one `tool:` row (S30),
-since signoff will not compare a database with itself. R15's top on the new RTL was
-stopped at the start of detailed routing, since its global route missed
+61c97a0 repaired the top's register bridge (`runs/fourteenth_pass.rst`,
+section 1). The partitions' RTL is unchanged, and run R15 rebuilt them
+from an empty build folder into R14's databases: `ldec_lane` is
+**SIGNOFF PASS** (S28: setup +9.2 ps, hold +7.6 ps, static drop 0.80%)
+and `ldec_recon` is **SIGNOFF PASS** (S27: setup +67.0 ps, hold +8.1 ps,
+static drop 0.21%); at 0.893 ns (B0) the lane is **SIGNOFF PASS** (S29)
+and the unit is OPEN on one `tool:` row (S30), since signoff will not
+compare a database with itself. R15's top on the new RTL was stopped at
+the start of detailed routing, since its global route missed
 setup by 55.7 ps (`lat_ready` into the latents-out registers), against
 -17.7 ps for R14; it has no routed database and no sign-off. The top's
 last sign-off, S26 (SIGNOFF PASS, R14), is of the RTL of commit 20cba9f,
