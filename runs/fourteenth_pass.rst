@@ -166,10 +166,10 @@ the register pass eight cells, among them two placement buffers in series
 Probe P6 read the places on the global-route database. ``lat_ready``
 enters on M7 at x = 422.8 um on the south edge, and its only load is the
 latents-out ``BUFx12f`` (``_5020_``) at (412.2, 95.6) um, beside the 256
-``lat_data`` registers (y = 68.0 to 95.6 um). The port buffer that
-``buffer_ports`` put on the pin is gone, so the port's driver sees a 96 um
-wire (89.2 ps at the pin). A buffer held at the pin is the first change
-for the next run of the top.
+``lat_data`` registers (y = 68.0 to 95.6 um). It is the pin's only load
+from placement on (a ``BUFx4f`` there, sized up later), so the port's
+driver sees a 96 um wire (89.2 ps at the pin). A buffer held at the pin
+is the first change for the next run of the top.
 
 The partitions' clock pins came out late against the top's registers on
 the routed clock wires (``groute_partitions.txt``). The flow's mean leaves
