@@ -188,8 +188,19 @@ database of run R10 the lanes came to within 5 ps of the top's mean with
 five stages taken off, and the SLVT gate took the enable of
 ``u_in_gate`` from -8.3 to +9.2 ps and its registers 15.8 ps earlier.
 
-Every port but the clocks gets a ``BUFx2`` at placement (``buffer_ports``),
-so that the level above sees one known driver or load at each pin.
+Every port but the clocks gets a buffer at placement, so that the level
+above sees one known driver or load at each pin. ``buffer_ports`` adds a
+``BUFx2`` at each port except an input whose only load is a buffer
+already; the timing-driven placer puts some of those buffers far from the
+pin, and the port's driver, a ``BUFx2`` in sign-off, then drives the whole
+wire. Each ECO round moves such a buffer next to its pin, inside the core,
+when it is more than 40 um from the pin (x plus y) and the port misses
+the setup margin. On the top's run R15, ``lat_ready``'s only
+load was a ``BUFx12f`` 96 um above its pin and 106 um from it by that
+measure, beside the latents-out registers, whose 256 inputs
+that port selects (probe P6); moved to the pin on the global-route
+database, the port's worst setup slack went from -1.1 to +44.2 ps on
+placement estimates (probe P7).
 
 ASAP7's
 technology LEF has no antenna rules, so the antenna check of the detailed

@@ -445,6 +445,63 @@ proc faster_gate {master} {
     return NULL
 }
 
+# ----------------------------------------------------------------------------
+# Input ports with a far buffer
+# ----------------------------------------------------------------------------
+
+# buffer_ports leaves out an input whose only load is a buffer already, and
+# the timing-driven placer may have put that buffer far from the pin. Then
+# the port's driver, which sign-off sets to a BUFx2, drives the whole wire: on
+# the top's run R15, lat_ready's only load was a BUFx12f 96 um from its pin,
+# 89.2 ps of port delay at the slow corner on global-route wires, and the
+# port's paths into all 256 latents-out registers missed by up to 55.7 ps.
+# An input whose only load is a buffer farther than repeat_reach from its
+# pin, and whose slack is under the setup margin, gets that buffer moved next
+# to the pin, inside the core, so that the buffer drives the wire.
+proc move_port_buffers {margin} {
+    global repeat_reach
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moves 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} continue
+        set load [lindex $iterms 0]
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]] || [$inst isDoNotTouch]} continue
+
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [$load getAvgXY] ok load_x load_y
+        set length [ord::dbu_to_microns [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]]
+        if {$length <= $repeat_reach} continue
+
+        set pin [get_pins -quiet [$inst getName]/A]
+        if {[llength $pin] != 1} {
+            error "eco: no timing pin for [$inst getName]/A"
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack >= $margin} continue
+
+        set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $pin_x))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $pin_y))}]
+        $inst setLocation $x $y
+        foreach each [list [$net getName] [[[$inst findITerm Y] getNet] getName]] {
+            est::estimate_parasitic_net [get_nets $each]
+        }
+        sta::delays_invalid
+        puts [format "eco: buffer %s of port %s (%.1f ps, %.1f um from the pin) moved to the pin, slack now %.1f ps" \
+                  [$inst getName] [$bterm getName] $slack $length [get_property $pin slack_max]]
+        incr moves
+    }
+    return $moves
+}
+
 proc speed_gate_enables {margin} {
     set block [ord::get_db_block]
     set swapped 0
@@ -591,6 +648,7 @@ set partition_stages_removed [balance_partition_clocks]
 sta::delays_invalid
 set gates_swapped [speed_gate_enables $setup_margin_ps]
 sta::delays_invalid
+set port_buffers_moved [move_port_buffers $setup_margin_ps]
 
 set drivers_sized 0
 set net_splits [split_slow_nets $round_prefix]
@@ -714,6 +772,7 @@ set counts [dict create \
     clock_leaves_split $leaf_splits \
     partition_stages   $partition_stages_removed \
     clock_gates_swapped $gates_swapped \
+    port_buffers_moved $port_buffers_moved \
     nets_split         $net_splits \
     drivers_sized      $drivers_sized \
     enables_repeated   $enable_repeats \
