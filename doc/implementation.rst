@@ -200,7 +200,9 @@ load was a ``BUFx12f`` 96 um above its pin and 106 um from it by that
 measure, beside the latents-out registers, whose 256 inputs
 that port selects (probe P6); moved to the pin on the global-route
 database, the port's worst setup slack went from -1.1 to +44.2 ps on
-placement estimates (probe P7).
+placement estimates (probe P7b). On R15's routed database the port met
+the margin on extracted wires (+21.6 ps, probe P8), so the round moved
+no buffer there.
 
 ASAP7's
 technology LEF has no antenna rules, so the antenna check of the detailed
