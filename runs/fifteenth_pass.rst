@@ -87,14 +87,27 @@ driver, and added 1,135 cells (mostly ``repair_design``'s 800 buffers on
 from the guides (0 violations, 4,765 s at 12 threads). The figures are the
 round's own, on OpenRCX extraction with the slow and fast corners loaded:
 
-==========================  ==========  ==========
-Figure                      Before      After
-==========================  ==========  ==========
-Setup, slow (ps)            +1.0        +11.6
-Hold, slow (ps)             -6.4        +3.4
-Setup, fast (ps)            +148.5      +151.1
-Hold, fast (ps)             -12.9       -0.8
-Slew misses (97% limit)     688         55
-Clock pins over 60 ps (SS)  71          12
-Router violations           0           0
-==========================  ==========  ==========
+Round 2 started from round 1's database. It repeated or split 3 nets and
+added 221 cells (91 buffers on 63 slew misses, 34 hold buffers), so it too
+routed every signal net again (0 violations, 4,505 s). Both rounds were
+kept:
+
+==========================  ==========  ==========  ==========
+Figure                      Routed      Round 1     Round 2
+==========================  ==========  ==========  ==========
+Setup, slow (ps)            +1.0        +11.6       +8.7
+Hold, slow (ps)             -6.4        +3.4        +8.9
+Setup, fast (ps)            +148.5      +151.1      +153.2
+Hold, fast (ps)             -12.9       -0.8        +3.4
+Slew misses (97% limit)     688         55          3
+Clock pins over 60 ps (SS)  71          12          12
+Router violations           0           0           0
+==========================  ==========  ==========  ==========
+
+The clock-pin figure is the slow corner's, which reads about 13% above
+the typical corner that sign-off holds to 60 ps.
+
+The finish stage placed the fillers and streamed the GDS; the pictures
+``runs/ldec_top_place.png`` (R15's placed top) and
+``runs/ldec_top_route.png`` (R15's final database) are drawn by the place
+and finish stages and reduced by the commands of ``make pictures``.

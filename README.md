@@ -9,7 +9,7 @@ talks to the entropy decoder and reconstructs each latent, and the top
 (`ldec_top`) holds the 12 buffer SRAMs, the sequencer and the register port.
 The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
-![ldec_top after routing and ECO (run R14)](runs/ldec_top_route.png)
+![ldec_top after routing and ECO (run R15)](runs/ldec_top_route.png)
 
 **Status: at this commit the top is not signed off on its RTL.** Commit
 61c97a0 repaired the top's register bridge (`runs/fourteenth_pass.rst`,
