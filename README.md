@@ -19,10 +19,11 @@ from an empty build folder into R14's databases: `ldec_lane` is
 and `ldec_recon` is **SIGNOFF PASS** (S27: setup +67.0 ps, hold +8.1 ps,
 static drop 0.21%); at 0.893 ns (B0) the lane is **SIGNOFF PASS** (S29)
 and the unit is OPEN on one `tool:` row (S30), since signoff will not
-compare a database with itself. R15's top on the new RTL was stopped at
-the start of detailed routing, since its global route missed
-setup by 55.7 ps (`lat_ready` into the latents-out registers), against
--17.7 ps for R14; it has no routed database and no sign-off. The top's
+compare a database with itself. R15's top on the new RTL is routed
+(0 violations) and through the ECO stage's two rounds (setup +8.7 ps at
+SS, hold +3.4 ps at FF in the rounds' own reading, commit 3f0d9e4;
+`runs/fifteenth_pass.rst`); its sign-off has not finished at this
+commit. The top's
 last sign-off, S26 (SIGNOFF PASS, R14), is of the RTL of commit 20cba9f,
 before the bridge repair, and so are the top's figures in the table
 below. B0 (1.12 GHz) is not closed at the top: the top has no B0
@@ -131,19 +132,15 @@ rerun when the content of their inputs changes.
 From runs R14 and R15 and sign-offs S21 to S28 (`runs/twelfth_pass.rst`,
 `runs/thirteenth_pass.rst`, `runs/fourteenth_pass.rst`):
 
-- The top on the current RTL (commit 61c97a0): R15's top reached global
-  route at -55.7 ps (TNS -11,214 ps, hold -16.7 ps at FF, no overflow),
-  with `lat_ready` into the latents-out registers worst, and was stopped
-  before detailed routing. The port budgets' reference register sits at
-  the top's mean (probe P5); the path spends 274.5 ps from the pin to the
-  register, and the pin's only load is a buffer 96 um away beside the
-  latents-out registers (probe P6), so a buffer held at the pin is the
-  next run's first change. The partitions' clock pins arrived 24 to 39 ps after the top's
-  registers on the routed clock wires, and the top's own registers spread
-  over 85 ps after the tree. R14's top on the RTL before the repair met
-  -17.7 ps there; which change made the miss was not found. The top's
-  layout, its equivalence with the new RTL, its sign-off and flat timing
-  with the repaired script wait for the next run of the top.
+- The top on the current RTL (commit 61c97a0): R15's global route read
+  -55.7 ps after repair (`lat_ready` into the latents-out registers),
+  but the routed database on extracted wires read -1.9 ps at worst and
+  `lat_ready` +21.6 ps (probe P8): the global route's clock and port
+  wire estimates were about 100 ps and 37 ps pessimistic there. The ECO
+  stage's new step for inputs whose only load is a far buffer therefore
+  moved nothing on this top. The top's sign-off on the new RTL (S31),
+  flat timing with the repaired script and the top's own measurements
+  have not finished at this commit.
 - B0 at the top: the top's B0 round 1 on R14 has failed twice on router
   violations. In the first run the A0 stage's enable repeater made the one
   path left after the swaps (the weight dealer's input gate enable, -8.5
