@@ -1,5 +1,5 @@
 ===================================================================
-Fifteenth pass: the top routed and signed off on the new RTL (R15)
+Fifteenth pass: the top routed on the new RTL (R15)
 ===================================================================
 
 This record covers the runs from commit 91e5920 on. The build folder of
@@ -111,3 +111,45 @@ The finish stage placed the fillers and streamed the GDS; the pictures
 ``runs/ldec_top_place.png`` (R15's placed top) and
 ``runs/ldec_top_route.png`` (R15's final database) are drawn by the place
 and finish stages and reduced by the commands of ``make pictures``.
+
+4. Sign-off and the project's own measurements
+==============================================
+
+The top was signed off alone on the machine (``signoff run
+signoff/ldec_top.toml -j 8 --record``), with the partitions' runs S27
+and S28 on the same GDS files for its ``levels`` check. Flat timing and
+the clock metrics ran beside its last checks, one session at a time
+(``NUM_CORES=1``) and with the highest OOM score, so that a lack of
+memory would stop them and not the sign-off.
+
+=====  ===========================  =======  ===================================================
+Run    Command                      Verdict  Result
+=====  ===========================  =======  ===================================================
+S31    ``signoff run                \-       not finished when this record was written: lock,
+       signoff/ldec_top.toml -j 8            size, design, equiv, structure, bench, coverage,
+       --record`` (R15)                      crossings, gatesim, rtl, mutants, grid, placement,
+                                             power, parasitics, electrical, slack, corners,
+                                             macros, clocks, constrained, exceptions, sdc, ir,
+                                             lvs and routing passed; drc was running at 6,743 s
+F8     ``make NUM_CORES=1           PASS     func: setup +0.8 ps (slow), hold +3.4 ps (fast);
+       flat-timing``                         shift: setup +5,064.5 ps, hold +7.9 ps; every
+                                             partition edge met (least: hold into the unit
+                                             +38.0 ps at fast); ``runs/flat_timing_926.rpt``
+MF8    ``make metrics-final-        PASS     40,074 cells, SLVT 10.79% (4,323), utilization
+       ldec_top``                            44.14% of 196,605 um2
+CM8    ``make clock-metrics-ldec_   \-       top registers at SS: mean 575.1 ps, spread 71.1 ps
+       top clock-metrics-flat``              (aim 60 ps); flat, the lanes' means +2.7 to +10.9
+                                             ps and the unit's -5.3 ps against the top's
+SC8    ``make scan-check-ldec_top`` PASS     7 chains, 36,781 flops, 8,459 shift cycles
+FR2    ``signoff run signoff/       OPEN     stops with 'frozen.start is the final layout
+       ldec_recon_b0.toml --only             itself', as in FR1 (``tool:`` row, signoff 1.6d)
+       frozen``
+=====  ===========================  =======  ===================================================
+
+Sign-off's timing (func mode) read setup +4.7 ps at SS, +103.3 ps at TT
+and +149.3 ps at FF, and hold +8.9 ps at SS, +5.6 ps at TT and +0.1 ps at
+FF. The hold at FF is met by 0.1 ps, on ``wgt_valid`` into
+``u_weight_dealer/in_valid_q`` (input delay 0, the budget's reference
+register clocked through two delay stages to 305.7 ps, the capture
+register through four): the least margin of any figure of the top, where
+the ECO round's own reading was +3.4 ps and flat timing +3.4 ps.

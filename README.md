@@ -22,8 +22,12 @@ and the unit is OPEN on one `tool:` row (S30), since signoff will not
 compare a database with itself. R15's top on the new RTL is routed
 (0 violations) and through the ECO stage's two rounds (setup +8.7 ps at
 SS, hold +3.4 ps at FF in the rounds' own reading, commit 3f0d9e4;
-`runs/fifteenth_pass.rst`); its sign-off has not finished at this
-commit. The top's
+`runs/fifteenth_pass.rst`). Its sign-off S31 had not finished at this
+commit: 26 checks had passed (among them equiv against the new RTL,
+slack with setup +4.7 ps at SS and hold +0.1 ps at FF, lvs and routing)
+and drc was running. Flat timing with the repaired script passes on
+R15's hierarchy (F8: setup +0.8 ps, hold +3.4 ps, every partition edge
+met). The top's
 last sign-off, S26 (SIGNOFF PASS, R14), is of the RTL of commit 20cba9f,
 before the bridge repair, and so are the top's figures in the table
 below. B0 (1.12 GHz) is not closed at the top: the top has no B0
@@ -49,10 +53,11 @@ The table below compares the specification's targets with the latest
 measurements at `LANE_CIN = 6`, from the runs named in `runs/runs.rst`.
 The partitions are run R14's databases, built again as R15 and signed
 off by S28 (lane) and S27 (reconstruction unit) at 0.926 ns and by S29
-and S30 at 0.893 ns. The top's figures are of run R14 (flow of commit
-b4d5939, RTL of commit 20cba9f, before the bridge repair of commit
-61c97a0), signed off by S26; the top has not been built and signed off
-on the current RTL. Timing is sign-off's figure
+and S30 at 0.893 ns. The top's figures are of run R15 (RTL of commit
+61c97a0, flow of commit 3f0d9e4) where a row names R15, S31, F8, MF8,
+CM8 or SC8; S31 had not finished at this commit. The other top figures
+are of run R14 (RTL of commit 20cba9f, before the bridge repair), signed
+off by S26. Timing is sign-off's figure
 unless the flow is named; both use extracted parasitics, propagated
 clocks, 5% OCV and the SRAMs' 10% derate. Figures of paths through the
 SRAMs rest on their typical-only model and are estimates.
@@ -65,18 +70,18 @@ SRAMs rest on their typical-only model and are estimates.
 | Reconstruction unit setup and hold | met | +67.0 ps, +8.1 ps; SIGNOFF PASS | S27 (R15, R14's database; commit 61c97a0), S21 |
 | Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.3 ps, SIGNOFF PASS; recon +34.0 ps, +8.1 ps, OPEN on a `tool:` row | S29, S30 (R15, R14's databases; commit 61c97a0) |
 | Top at 0.893 ns (B0) | met | no B0 database: on R14 round 1 read setup +2.42 ps, hold +2.51 ps (FF) after routing, and failed on 4 router shorts; flat timing of the A0 hierarchy at 0.893 ns misses by 23.8 ps | `runs/thirteenth_pass.rst`, section 8; F7b |
-| Top setup and hold, 0.926 ns | met | on the RTL before the bridge repair: setup +8.8 ps (SS), hold +2.5 ps (FF), SIGNOFF PASS; on the current RTL not routed (R15's global route -55.7 ps) | S26 (R14, RTL of commit 20cba9f); R15 (commit 61c97a0) |
+| Top setup and hold, 0.926 ns | met | current RTL: setup +4.7 ps (SS), hold +0.1 ps (FF) in S31, whose drc had not finished; before the bridge repair: setup +8.8 ps, hold +2.5 ps, SIGNOFF PASS | S31 (R15, commit 3f0d9e4's flow, RTL of 61c97a0); S26 (R14) |
 | Top slew | at most 320 ps | 0 pins over; worst `u_regs/place12278/A` at 0.317 ns (SS) | S26 (R14, RTL of commit 20cba9f) |
-| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | 0.926 ns: setup +7.6 ps (slow), hold +2.5 ps (fast), every partition edge met | F7 (R14, RTL of commit 20cba9f), `runs/flat_timing_926.rpt` |
-| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.89%, 10.99% | S19 (same database as R14), S21, MF7 (R14, `make metrics-final`) |
+| Flat timing, func (`LANE_CIN` 6) | met, every partition edge | 0.926 ns: setup +0.8 ps (slow), hold +3.4 ps (fast), every partition edge met; PASS by the repaired script | F8 (R15), `runs/flat_timing_926.rpt` |
+| SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.89%, 10.79% | S19 (same database as R14), S21, MF8 (R15, `make metrics-final`) |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R12, S14 |
 | Reconstruction unit utilization | 58% | 58.8% placed, 64.7% routed; 9,318 um2 against 9,400 | R14, S21 |
 | Top outline, utilization | 2.5:1 | 705.0 x 282.1 um (2.5:1), 198,884 um2 against 200,000; 44.1% routed | S26 (R14, RTL of commit 20cba9f) |
 | Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 44,778, 39,885, 39,931 routed (197,080 over all levels); R15's top 29,937 placed | S28, S27, S26 (R14); R15 |
 | Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S21, S24, S26 |
 | Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 (also on the current RTL) | S28, S27, S26; M8 (commit 61c97a0) |
-| Scan chains shift | every chain | lane 6,411 flops, recon 4,986, top 36,781 over 7 chains | S19, S21, SC7 (R14), `make scan-check` |
-| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.9 ps mean, 88.8 ps spread; recon 288.1, 47.4; top registers 586.0, 66.9; flat, lanes -2.5 to +7.2 ps and unit -8.7 ps against the top's mean | S19, S21, CM7 (R14), `runs/clock_metrics_*.rpt` |
+| Scan chains shift | every chain | lane 6,411 flops, recon 4,986, top 36,781 over 7 chains | S19, S21, SC8 (R15), `make scan-check` |
+| Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.9 ps mean, 88.8 ps spread; recon 288.1, 47.4; top registers 575.1, 71.1; flat, lanes +2.7 to +10.9 ps and unit -5.3 ps against the top's mean | S19, S21, CM8 (R15), `runs/clock_metrics_*.rpt` |
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 38.7 ps, top 50.6 ps | S28, S27, S26 (R14) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.21%; pass | S27 (R15) |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S28 (R15) |
@@ -138,9 +143,9 @@ From runs R14 and R15 and sign-offs S21 to S28 (`runs/twelfth_pass.rst`,
   `lat_ready` +21.6 ps (probe P8): the global route's clock and port
   wire estimates were about 100 ps and 37 ps pessimistic there. The ECO
   stage's new step for inputs whose only load is a far buffer therefore
-  moved nothing on this top. The top's sign-off on the new RTL (S31),
-  flat timing with the repaired script and the top's own measurements
-  have not finished at this commit.
+  moved nothing on this top. Flat timing (F8), scan shift (SC8), the
+  SLVT share (MF8) and the clock metrics (CM8) ran on R15's top; its
+  sign-off S31 had not finished at this commit (drc running).
 - B0 at the top: the top's B0 round 1 on R14 has failed twice on router
   violations. In the first run the A0 stage's enable repeater made the one
   path left after the swaps (the weight dealer's input gate enable, -8.5
@@ -152,10 +157,11 @@ From runs R14 and R15 and sign-offs S21 to S28 (`runs/twelfth_pass.rst`,
   violations (not yet run). The top's B0 database, its sign-off, flat
   timing of the B0 hierarchy (DR-13 at 1.12 GHz) and `make handoff-b0`
   wait for it.
-- The top's hold at FF is +2.5 ps in sign-off (S26) and in flat timing
-  (F7): met, with the least margin of any A0 figure.
-- The top's own registers spread over 66.9 ps at SS on R14 (CM7) against
-  the aim of 60 ps; the tree was not worked on after R3's.
+- The top's hold at FF on R15 is +0.1 ps in sign-off (S31, `wgt_valid`
+  into the weight dealer's input register) and +3.4 ps in flat timing
+  (F8): met, with the least margin of any A0 figure. Flat setup is +0.8 ps.
+- The top's own registers spread over 71.1 ps at SS on R15 (CM8; 66.9 ps
+  on R14) against the aim of 60 ps; the tree was not worked on after R3's.
 - The reconstruction unit's B0 sign-off is OPEN on a `tool:` row
   (`signoff/pending`): with no change in either round, signoff refuses to
   compare the B0 database with the A0 one, and `scripts/frozen_check.tcl`
