@@ -1,5 +1,5 @@
 ===================================================================
-Fifteenth pass: the top routed on the new RTL (R15)
+Fifteenth pass: the top routed and signed off on the new RTL (R15)
 ===================================================================
 
 This record covers the runs from commit 91e5920 on. The build folder of
@@ -125,12 +125,10 @@ memory would stop them and not the sign-off.
 =====  ===========================  =======  ===================================================
 Run    Command                      Verdict  Result
 =====  ===========================  =======  ===================================================
-S31    ``signoff run                \-       not finished when this record was written: lock,
-       signoff/ldec_top.toml -j 8            size, design, equiv, structure, bench, coverage,
-       --record`` (R15)                      crossings, gatesim, rtl, mutants, grid, placement,
-                                             power, parasitics, electrical, slack, corners,
-                                             macros, clocks, constrained, exceptions, sdc, ir,
-                                             lvs and routing passed; drc was running at 6,743 s
+S31    ``signoff run                PASS     29 checks pass, 5 not applicable (8,445 s);
+       signoff/ldec_top.toml -j 8            equiv against the new RTL, slack (setup +4.7 ps
+       --record`` (R15)                      at SS, hold +0.1 ps at FF), drc, lvs and routing
+                                             among them
 F8     ``make NUM_CORES=1           PASS     func: setup +0.8 ps (slow), hold +3.4 ps (fast);
        flat-timing``                         shift: setup +5,064.5 ps, hold +7.9 ps; every
                                              partition edge met (least: hold into the unit

@@ -72,17 +72,17 @@ ldec_top,bench_symbol_write_latency,5
 ldec_top,bench_tile_cycles,778916
 ldec_top,bench_workload_end_ns,731146
 ldec_top,bench_workload_start_ns,9868
-ldec_top,cell_area_um2,5534.79
+ldec_top,cell_area_um2,5542.21
 ldec_top,core_area_um2,196605
 ldec_top,die_area_um2,198884
 ldec_top,excepted_endpoints,375
 ldec_top,exceptions,21
-ldec_top,hold_slack_ns,0.002492
+ldec_top,hold_slack_ns,0.000131
 ldec_top,max_delays_ns,17.778
 ldec_top,period_ns,0.926
-ldec_top,power_mw,164.72
-ldec_top,setup_slack_ns,0.008785
-ldec_top,synth_cells,27449
+ldec_top,power_mw,164.786
+ldec_top,setup_slack_ns,0.004674
+ldec_top,synth_cells,27509
 ldec_top,tile_cycles_at_32_macs,584187
 ldec_top,timed_endpoints,33111
-ldec_top,wire_length_um,875822
+ldec_top,wire_length_um,866550

@@ -11,7 +11,7 @@ The clock is 1.08 GHz for A0, to be raised to 1.12 GHz by timing ECO rounds.
 
 ![ldec_top after routing and ECO (run R15)](runs/ldec_top_route.png)
 
-**Status: at this commit the top is not signed off on its RTL.** Commit
+**Status: every level is SIGNOFF PASS on its current RTL at 0.926 ns (A0); B0 is not closed at the top.** Commit
 61c97a0 repaired the top's register bridge (`runs/fourteenth_pass.rst`,
 section 1). The partitions' RTL is unchanged, and run R15 rebuilt them
 from an empty build folder into R14's databases: `ldec_lane` is
@@ -22,15 +22,13 @@ and the unit is OPEN on one `tool:` row (S30), since signoff will not
 compare a database with itself. R15's top on the new RTL is routed
 (0 violations) and through the ECO stage's two rounds (setup +8.7 ps at
 SS, hold +3.4 ps at FF in the rounds' own reading, commit 3f0d9e4;
-`runs/fifteenth_pass.rst`). Its sign-off S31 had not finished at this
-commit: 26 checks had passed (among them equiv against the new RTL,
-slack with setup +4.7 ps at SS and hold +0.1 ps at FF, lvs and routing)
-and drc was running. Flat timing with the repaired script passes on
+`runs/fifteenth_pass.rst`). It is **SIGNOFF PASS** (S31: 29 checks pass, among them equiv
+against the new RTL, setup +4.7 ps at SS, hold +0.1 ps at FF, clock-pin
+slew 45.7 ps at TT, drc and lvs). Flat timing with the repaired script passes on
 R15's hierarchy (F8: setup +0.8 ps, hold +3.4 ps, every partition edge
 met). The top's
-last sign-off, S26 (SIGNOFF PASS, R14), is of the RTL of commit 20cba9f,
-before the bridge repair, and so are the top's figures in the table
-below. B0 (1.12 GHz) is not closed at the top: the top has no B0
+figures in the table below are of R15 where a row names it, and of R14
+(RTL before the bridge repair, S26) elsewhere. B0 (1.12 GHz) is not closed at the top: the top has no B0
 database, and B0's flat timing misses (run F7b, listed in
 `signoff/pending`).
 
@@ -55,7 +53,7 @@ The partitions are run R14's databases, built again as R15 and signed
 off by S28 (lane) and S27 (reconstruction unit) at 0.926 ns and by S29
 and S30 at 0.893 ns. The top's figures are of run R15 (RTL of commit
 61c97a0, flow of commit 3f0d9e4) where a row names R15, S31, F8, MF8,
-CM8 or SC8; S31 had not finished at this commit. The other top figures
+CM8 or SC8. The other top figures
 are of run R14 (RTL of commit 20cba9f, before the bridge repair), signed
 off by S26. Timing is sign-off's figure
 unless the flow is named; both use extracted parasitics, propagated
@@ -70,7 +68,7 @@ SRAMs rest on their typical-only model and are estimates.
 | Reconstruction unit setup and hold | met | +67.0 ps, +8.1 ps; SIGNOFF PASS | S27 (R15, R14's database; commit 61c97a0), S21 |
 | Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.3 ps, SIGNOFF PASS; recon +34.0 ps, +8.1 ps, OPEN on a `tool:` row | S29, S30 (R15, R14's databases; commit 61c97a0) |
 | Top at 0.893 ns (B0) | met | no B0 database: on R14 round 1 read setup +2.42 ps, hold +2.51 ps (FF) after routing, and failed on 4 router shorts; flat timing of the A0 hierarchy at 0.893 ns misses by 23.8 ps | `runs/thirteenth_pass.rst`, section 8; F7b |
-| Top setup and hold, 0.926 ns | met | current RTL: setup +4.7 ps (SS), hold +0.1 ps (FF) in S31, whose drc had not finished; before the bridge repair: setup +8.8 ps, hold +2.5 ps, SIGNOFF PASS | S31 (R15, commit 3f0d9e4's flow, RTL of 61c97a0); S26 (R14) |
+| Top setup and hold, 0.926 ns | met | setup +4.7 ps (SS), hold +0.1 ps (FF); SIGNOFF PASS | S31 (R15, flow of commit 3f0d9e4, RTL of 61c97a0) |
 | Top slew | at most 320 ps | 0 pins over; worst `u_regs/place12278/A` at 0.317 ns (SS) | S26 (R14, RTL of commit 20cba9f) |
 | Flat timing, func (`LANE_CIN` 6) | met, every partition edge | 0.926 ns: setup +0.8 ps (slow), hold +3.4 ps (fast), every partition edge met; PASS by the repaired script | F8 (R15), `runs/flat_timing_926.rpt` |
 | SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.89%, 10.79% | S19 (same database as R14), S21, MF8 (R15, `make metrics-final`) |
@@ -82,7 +80,7 @@ SRAMs rest on their typical-only model and are estimates.
 | Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 (also on the current RTL) | S28, S27, S26; M8 (commit 61c97a0) |
 | Scan chains shift | every chain | lane 6,411 flops, recon 4,986, top 36,781 over 7 chains | S19, S21, SC8 (R15), `make scan-check` |
 | Clock latency and spread, slow | measured; partitions within 15 ps of the top's mean; top spread at most 60 ps (aim) | lane 320.9 ps mean, 88.8 ps spread; recon 288.1, 47.4; top registers 575.1, 71.1; flat, lanes +2.7 to +10.9 ps and unit -5.3 ps against the top's mean | S19, S21, CM8 (R15), `runs/clock_metrics_*.rpt` |
-| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 38.7 ps, top 50.6 ps | S28, S27, S26 (R14) |
+| Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 38.7 ps, top 45.7 ps | S28, S27, S31 (R15) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.21%; pass | S27 (R15) |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S28 (R15) |
 | Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% VDD, 0.74% VSS with the committed bumps; DRC, LVS and routing pass | S26 (R14, RTL of commit 20cba9f) |
@@ -144,8 +142,8 @@ From runs R14 and R15 and sign-offs S21 to S28 (`runs/twelfth_pass.rst`,
   wire estimates were about 100 ps and 37 ps pessimistic there. The ECO
   stage's new step for inputs whose only load is a far buffer therefore
   moved nothing on this top. Flat timing (F8), scan shift (SC8), the
-  SLVT share (MF8) and the clock metrics (CM8) ran on R15's top; its
-  sign-off S31 had not finished at this commit (drc running).
+  SLVT share (MF8) and the clock metrics (CM8) ran on R15's top, and
+  S31 signed it off (SIGNOFF PASS).
 - B0 at the top: the top's B0 round 1 on R14 has failed twice on router
   violations. In the first run the A0 stage's enable repeater made the one
   path left after the swaps (the weight dealer's input gate enable, -8.5
