@@ -69,13 +69,13 @@ SRAMs rest on their typical-only model and are estimates.
 | Partitions at 0.893 ns (B0) | met | lane +8.2 ps, +7.3 ps, SIGNOFF PASS; recon +34.0 ps, +8.1 ps, OPEN on a `tool:` row | S29, S30 (R15, R14's databases; commit 61c97a0) |
 | Top at 0.893 ns (B0) | met | no B0 database: on R14 round 1 read setup +2.42 ps, hold +2.51 ps (FF) after routing, and failed on 4 router shorts; flat timing of the A0 hierarchy at 0.893 ns misses by 23.8 ps | `runs/thirteenth_pass.rst`, section 8; F7b |
 | Top setup and hold, 0.926 ns | met | setup +4.7 ps (SS), hold +0.1 ps (FF); SIGNOFF PASS | S31 (R15, flow of commit 3f0d9e4, RTL of 61c97a0) |
-| Top slew | at most 320 ps | 0 pins over; worst `u_regs/place12278/A` at 0.317 ns (SS) | S26 (R14, RTL of commit 20cba9f) |
+| Top slew | at most 320 ps | 0 pins over; worst `u_broadcast/g_lane_bank[3].lane_data_q[75]$_DFF_P_/D` at 0.308 ns (SS) | S31 (R15) |
 | Flat timing, func (`LANE_CIN` 6) | met, every partition edge | 0.926 ns: setup +0.8 ps (slow), hold +3.4 ps (fast), every partition edge met; PASS by the repaired script | F8 (R15), `runs/flat_timing_926.rpt` |
 | SLVT share (lane, recon, top) | at most 28% (plan 24%) | 12.66%, 22.89%, 10.79% | S19 (same database as R14), S21, MF8 (R15, `make metrics-final`) |
 | Lane utilization, aspect | 52%, 2:1 | 53.4% placed, 58.8% routed; 165.0 x 82.5 um (13,616 um2 against 13,700) | R12, S14 |
 | Reconstruction unit utilization | 58% | 58.8% placed, 64.7% routed; 9,318 um2 against 9,400 | R14, S21 |
-| Top outline, utilization | 2.5:1 | 705.0 x 282.1 um (2.5:1), 198,884 um2 against 200,000; 44.1% routed | S26 (R14, RTL of commit 20cba9f) |
-| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 44,778, 39,885, 39,931 routed (197,080 over all levels); R15's top 29,937 placed | S28, S27, S26 (R14); R15 |
+| Top outline, utilization | 2.5:1 | 705.0 x 282.1 um (2.5:1), 198,884 um2 against 200,000; 44.1% routed | S31, MF8 (R15) |
+| Placed cells: lane, recon, top (own) | 48,000, 38,000, 22,000 | 44,778, 39,885, 40,074 routed (197,145 over all levels as sign-off counts them) | S28, S27, S31 (R15) |
 | Line and branch coverage, every level | at least 90% | 100% (top with two excluded state defaults) | S21, S24, S26 |
 | Mutants, every level | 26 of 30, 14 of 20 | lane 30, 19; recon 30, 19; top 30, 18 (also on the current RTL) | S28, S27, S26; M8 (commit 61c97a0) |
 | Scan chains shift | every chain | lane 6,411 flops, recon 4,986, top 36,781 over 7 chains | S19, S21, SC8 (R15), `make scan-check` |
@@ -83,7 +83,7 @@ SRAMs rest on their typical-only model and are estimates.
 | Register clock-pin slew, TT | at most 60 ps | lane 42.9 ps, recon 38.7 ps, top 45.7 ps | S28, S27, S31 (R15) |
 | Static IR drop, DRC, LVS (recon) | 1%, clean | 0.21%; pass | S27 (R15) |
 | Static IR drop, DRC, LVS (lane) | 1%, clean | 0.80%; pass | S28 (R15) |
-| Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% VDD, 0.74% VSS with the committed bumps; DRC, LVS and routing pass | S26 (R14, RTL of commit 20cba9f) |
+| Static IR drop, DRC, LVS (top) | 2%, clean | 0.76% (5.3 mV) with the committed bumps; DRC, LVS and routing pass | S31 (R15) |
 
 ## Tools
 
