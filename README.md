@@ -113,7 +113,10 @@ it uses.
 | `make reset-x` | four-state reset simulation in Icarus |
 
 `build/` holds every result and can be a link to a cache folder. Stages
-rerun when the content of their inputs changes.
+rerun when the content of their inputs changes. The default is 8 threads
+(`NUM_CORES`), and a run repeats exactly only at the same count: the
+signed-off top of run R15 was built with `make NUM_CORES=8
+groute-ldec_top` and then `make NUM_CORES=12 gds-ldec_top`.
 
 ## Contents
 
