@@ -151,3 +151,14 @@ FF. The hold at FF is met by 0.1 ps, on ``wgt_valid`` into
 register clocked through two delay stages to 305.7 ps, the capture
 register through four): the least margin of any figure of the top, where
 the ECO round's own reading was +3.4 ps and flat timing +3.4 ps.
+
+5. Not run
+==========
+
+- The ECO stage's port step on a routed database where it acts: on R15's
+  top the port met the margin, so the step's move was tried only on the
+  global-route copy of probe P7b.
+- ``make check-floorplan`` again: R15's placed top is the database of
+  FP5, which passed.
+- CI in a fresh clone on this record's commits, the top's B0 round,
+  ``make handoff-a0`` for the top, and release 1.0.
