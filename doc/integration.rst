@@ -141,23 +141,25 @@ and 47.4 ps in the reconstruction unit (R14, sign-off S21) at SS (``runs/clock_m
 ``runs/clock_metrics_ldec_recon.rpt``). The lane's figures rest on the
 SRAMs' typical model and are estimates.
 
-The routed top of run R14 reaches each partition's clock pin at the late
-arrivals below, and its own registers at a mean late arrival of 586.0 ps
-at SS (spread 66.9 ps) and 361.2 ps at FF (``make clock-metrics-ldec_top``,
-run CM7). The flat reading of the same run puts the lanes' registers 2.5
-ps before to 7.2 ps after the top's mean and the unit's 8.7 ps before it at
-SS (``make clock-metrics-flat``, ``runs/clock_metrics_flat.rpt``). The
-top's tree aims the unit 12 ps before the top's mean, for the hold of the
-unit's entropy inputs; routing left it at -8.7 ps.
+The routed top of run R15 reaches each partition's clock pin at the late
+arrivals below, and its own registers at a mean late arrival of 575.1 ps
+at SS (spread 71.1 ps, over the top's aim of 60 ps) and 353.9 ps at FF
+(``make clock-metrics-ldec_top``, run CM8,
+``runs/clock_metrics_ldec_top.rpt``). The flat reading of the same run
+puts the lanes' registers 2.7 ps to 10.9 ps after the top's mean and the
+unit's 5.3 ps before it at SS (``make clock-metrics-flat``, run CM8,
+``runs/clock_metrics_flat.rpt``). The top's tree aims the unit 12 ps
+before the top's mean, for the hold of the unit's entropy inputs; routing
+left it at -5.3 ps.
 
 =================  ==========  ==========  ===============
 Pin                SS (ps)     FF (ps)     Slew, SS (ps)
 =================  ==========  ==========  ===============
-``u_lane0/clk``    312.0       198.0       18.8
-``u_lane1/clk``    317.2       202.4       18.9
-``u_lane2/clk``    318.8       203.3       19.1
-``u_lane3/clk``    321.7       206.3       18.8
-``u_recon/clk``    351.5       229.8       23.3
+``u_lane0/clk``    306.2       194.3       18.8
+``u_lane1/clk``    311.5       198.8       19.0
+``u_lane2/clk``    309.6       196.6       18.9
+``u_lane3/clk``    314.4       201.3       18.7
+``u_recon/clk``    344.0       224.5       23.3
 =================  ==========  ==========  ===============
 
 3. Port budgets
@@ -318,7 +320,7 @@ Level           Share   Measured (worst rail)                       Run
 ==============  ======  ==========================================  ==============
 ``ldec_lane``   1%      0.80% on VSS, at a clock buffer             S24 (R14)
 ``ldec_recon``  1%      0.21% on VSS (1.50 mV), at a clock buffer   S21 (R14)
-``ldec_top``    2%      0.76% on VDD (5.35 mV), 0.74% on VSS,       S26 (R14)
+``ldec_top``    2%      0.76% on VDD (5.35 mV), 0.74% on VSS,       S31 (R15)
                         both over ``u_lane3``
 ==============  ======  ==========================================  ==============
 
@@ -361,16 +363,16 @@ The chain lengths are listed below.
 =======  ====================  =========  ==============  ==========================
 Chain    Scan pins             Clock      Flops           Run
 =======  ====================  =========  ==============  ==========================
-0        ``[0]``               clk        6,063           R14 (SC7)
-1        ``[1]``               cfg_clk    88              R14 (SC7)
-2        ``[2]``               clk        4,986           R14 (SC7)
-3 to 6   ``[3]`` to ``[6]``    clk        6,411 each      R14 (SC7)
+0        ``[0]``               clk        6,063           SC8 (R15)
+1        ``[1]``               cfg_clk    88              SC8 (R15)
+2        ``[2]``               clk        4,986           SC8 (R15)
+3 to 6   ``[3]`` to ``[6]``    clk        6,411 each      SC8 (R15)
 =======  ====================  =========  ==============  ==========================
 
 Chains 2 to 6 are the partitions' own chains (the reconstruction unit and
-the four lanes). SC7 is ``make scan-check-ldec_top`` on run R14, which
+the four lanes). SC8 is ``make scan-check-ldec_top`` on run R15, which
 shifted every chain of the routed top's netlist with the partitions'
-netlists (36,781 flops in all).
+netlists (36,781 flops in all, 8,459 shift cycles) with no mismatch.
 
 The flops with an asynchronous clear (reset synchronizers and edge reset
 registers) and the first stages of the bridge synchronizers are on no
@@ -389,7 +391,7 @@ Bin     Level           Verdict             Setup (ps)     Hold (ps)      Run
 ======  ==============  ==================  =============  =============  ==============
 A0      ``ldec_lane``   PASS                +9.2 (est.)    +7.6 (est.)    S28 (R15)
 A0      ``ldec_recon``  PASS                +67.0          +8.1           S27 (R15)
-A0      ``ldec_top``    not built           not measured   not measured   R15 stopped
+A0      ``ldec_top``    PASS                +4.7 (est.)    +0.1 (est.)    S31 (R15)
 B0      ``ldec_lane``   PASS                +8.2 (est.)    +7.3 (est.)    S29 (R15)
 B0      ``ldec_recon``  OPEN (``tool:``)    +34.0          +8.1           S30 (R15)
 B0      ``ldec_top``    not built           not measured   not measured   \-
@@ -397,14 +399,10 @@ B0      ``ldec_top``    not built           not measured   not measured   \-
 
 The partitions of run R15 are R14's databases, built again, and are
 signed off at 0.926 ns (S27, S28) and at 0.893 ns (S29; S30 is OPEN on
-the ``tool:`` row). The top has no layout on the current
-RTL, whose register bridge no longer acknowledges a core-domain access
-inside a core reset: R15's top reached global route at -55.7 ps and was
-stopped (``runs/fourteenth_pass.rst``). The top of R14, on the RTL before
-that repair, was SIGNOFF PASS (S26: setup +8.8 ps at SS, hold +2.5 ps at
-FF), and flat timing of R14's hierarchy (F7) meets every partition edge at
-0.926 ns. The B0 rounds have run on the partitions; the top's B0 round 1
-on R14 read setup +2.42 ps and hold +2.51 ps at FF at 0.893 ns but failed
+the ``tool:`` row). The top of run R15, on the current RTL, is SIGNOFF
+PASS (S31: setup +4.7 ps at SS, hold +0.1 ps at FF), and flat timing of
+R15's hierarchy (F8) meets every partition edge at 0.926 ns. The B0 rounds
+have run on the partitions; the top's B0 round 1 on R14 read setup +2.42 ps and hold +2.51 ps at FF at 0.893 ns but failed
 twice on router violations, so its B0 database is not built
 (``runs/thirteenth_pass.rst``).
 ``signoff/pending`` lists every open item with its figure.
