@@ -402,7 +402,7 @@ signed off at 0.926 ns (S27, S28) and at 0.893 ns (S29; S30 is OPEN on
 the ``tool:`` row). The top of run R15, on the current RTL, is SIGNOFF
 PASS (S31: setup +4.7 ps at SS, hold +0.1 ps at FF), and flat timing of
 R15's hierarchy (F8) meets every partition edge at 0.926 ns. The B0 rounds
-have run on the partitions; the top's B0 round 1 on R14 read setup +2.42 ps and hold +2.51 ps at FF at 0.893 ns but failed
-twice on router violations, so its B0 database is not built
-(``runs/thirteenth_pass.rst``).
+have run on the partitions; the top's B0 round 1 on R14 read setup +2.42
+ps and hold +2.51 ps at FF at 0.893 ns but failed twice on router
+violations, so its B0 database is not built (``runs/thirteenth_pass.rst``).
 ``signoff/pending`` lists every open item with its figure.
